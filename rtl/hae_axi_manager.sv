@@ -1,0 +1,278 @@
+// AXI4 manager of the sweeper: heap read bursts and single-beat tag-clear writes.
+module hae_axi_manager #(
+  parameter logic [31:0] HEAP_BASE = 32'h2004_0000
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // PASS CONTROL
+  input  logic         pass_start,
+  output logic         pass_error,      // an error response was seen in this pass
+  output logic         event_axi_error,
+
+  // READ BEATS
+  output logic         beat_valid,
+  input  logic         beat_accept,
+  output logic [127:0] beat_data,
+  output logic [1:0]   beat_tag,
+
+  // TAG CLEARS
+  input  logic         clear_valid,
+  output logic         clear_ready,
+  input  logic [14:0]  clear_word,
+  input  logic [63:0]  clear_data,
+  output logic         clears_idle,
+
+  // AXI WRITE ADDRESS
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+  output logic [31:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic [2:0]   m_axi_awsize,
+  output logic [1:0]   m_axi_awburst,
+  output logic         m_axi_awuser,
+
+  // AXI WRITE DATA
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+  output logic [127:0] m_axi_wdata,
+  output logic [15:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+
+  // AXI WRITE RESPONSE
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+  input  logic [1:0]   m_axi_bresp,
+
+  // AXI READ ADDRESS
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  output logic [31:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic [2:0]   m_axi_arsize,
+  output logic [1:0]   m_axi_arburst,
+
+  // AXI READ DATA
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready,
+  input  logic [127:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast,
+  input  logic [1:0]   m_axi_ruser
+);
+
+  logic [6:0]   burst_next;             // 64 when no burst is left to issue
+  logic [1:0]   bursts_open;
+  logic         burst_done;
+
+  logic [1:0]   slot_full;
+  logic         write_slot;
+  logic         read_slot;
+  logic [1:0]   push_ready;
+  logic [1:0]   pop_mask;
+  logic [1:0]   held;
+  logic [1:0]   held_with_push;
+  logic [1:0][127:0] slot_data;
+  logic [1:0][1:0]   slot_user;
+  logic [1:0][1:0]   slot_resp;
+  logic [1:0]   slot_last;
+  logic         beat_okay;
+  logic         read_error;
+
+  logic         clear_fire;
+  logic [2:0]   clears_open;
+  logic [14:0]  aw_word;
+  logic         w_clock;
+  logic         strobe_high;
+  logic         strobe_low;
+  logic         b_seen;
+  logic [1:0]   b_resp;
+  logic         write_error;
+
+  // CONSTANT FIELDS
+  assign m_axi_awlen = 8'd0;
+  assign m_axi_awsize = 3'd3;
+  assign m_axi_awburst = 2'd1;
+  assign m_axi_awuser = 1'b1;
+  assign m_axi_wlast = 1'b1;
+  assign m_axi_arlen = 8'd255;
+  assign m_axi_arsize = 3'd4;
+  assign m_axi_arburst = 2'd1;
+
+  // READ ADDRESS
+  // Two bursts are kept open so that the read data never gaps.
+  assign m_axi_araddr = {HEAP_BASE[31:18], burst_next[5:0], 12'h000};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_next <= 7'd64;
+      m_axi_arvalid <= 1'b0;
+      bursts_open <= 2'd0;
+    end else begin
+      if (pass_start) begin
+        burst_next <= 7'd0;
+      end else if (m_axi_arvalid & m_axi_arready) begin
+        burst_next <= burst_next + 7'd1;
+      end
+      if (m_axi_arvalid & m_axi_arready) begin
+        m_axi_arvalid <= 1'b0;
+      end else if (~burst_next[6] & (bursts_open != 2'd2)) begin
+        m_axi_arvalid <= 1'b1;
+      end
+      bursts_open <= bursts_open + 2'(m_axi_arvalid & m_axi_arready) - 2'(burst_done);
+    end
+  end
+
+  // READ DATA BUFFER
+  // Two slots loaded straight from the pins. RREADY is registered, so it falls only when both
+  // slots would be full after this edge, and each register sees RVALID through one gate.
+  assign push_ready[0] = m_axi_rready & ~write_slot;
+  assign push_ready[1] = m_axi_rready & write_slot;
+  assign pop_mask[0] = beat_accept & ~read_slot;
+  assign pop_mask[1] = beat_accept & read_slot;
+  assign held = slot_full & ~pop_mask;
+  assign held_with_push = held | push_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full <= 2'b00;
+      m_axi_rready <= 1'b0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      if (m_axi_rvalid) begin
+        slot_full <= held_with_push;
+        m_axi_rready <= ~&held_with_push;
+      end else begin
+        slot_full <= held;
+        m_axi_rready <= ~&held;
+      end
+      if (m_axi_rvalid & m_axi_rready) begin
+        write_slot <= ~write_slot;
+      end
+      if (beat_accept) begin
+        read_slot <= ~read_slot;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_read_slot
+    logic         slot_clock;
+    logic [127:0] data;
+    logic [1:0]   user;
+    logic [1:0]   resp;
+    logic         last;
+
+    hae_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (m_axi_rvalid & push_ready[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data <= m_axi_rdata;
+      user <= m_axi_ruser;
+      resp <= m_axi_rresp;
+      last <= m_axi_rlast;
+    end
+
+    assign slot_data[slot] = data;
+    assign slot_user[slot] = user;
+    assign slot_resp[slot] = resp;
+    assign slot_last[slot] = last;
+  end
+
+  // A beat with an error response is passed on without tags, so it clears nothing.
+  assign beat_valid = slot_full[read_slot];
+  assign beat_data = slot_data[read_slot];
+  assign beat_okay = slot_resp[read_slot] == 2'b00;
+  assign beat_tag = beat_okay ? slot_user[read_slot] : 2'b00;
+  assign burst_done = beat_accept & slot_last[read_slot];
+  assign read_error = beat_accept & ~beat_okay;
+
+  // WRITE ADDRESS AND DATA
+  assign clear_ready = ~m_axi_awvalid & ~m_axi_wvalid & ~clears_open[2];
+  assign clear_fire = clear_valid & clear_ready;
+  assign m_axi_awaddr = {HEAP_BASE[31:18], aw_word, 3'b000};
+  assign m_axi_wstrb = {{8{strobe_high}}, {8{strobe_low}}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_awvalid <= 1'b0;
+      m_axi_wvalid <= 1'b0;
+    end else begin
+      if (clear_fire) begin
+        m_axi_awvalid <= 1'b1;
+      end else if (m_axi_awready) begin
+        m_axi_awvalid <= 1'b0;
+      end
+      if (clear_fire) begin
+        m_axi_wvalid <= 1'b1;
+      end else if (m_axi_wready) begin
+        m_axi_wvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_fire) begin
+      aw_word <= clear_word;
+      strobe_high <= clear_word[0];
+      strobe_low <= ~clear_word[0];
+    end
+  end
+
+  hae_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (clear_fire),
+    .test_enable (scan_en),
+    .gated_clk   (w_clock)
+  );
+
+  always_ff @(posedge w_clock) begin
+    if (clear_word[0]) begin
+      m_axi_wdata <= {clear_data, 64'd0};
+    end else begin
+      m_axi_wdata <= {64'd0, clear_data};
+    end
+  end
+
+  // WRITE RESPONSE
+  // BREADY stays high, so a clear is counted open from its acceptance until its response.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      b_seen <= 1'b0;
+      clears_open <= 3'd0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      b_seen <= m_axi_bvalid & m_axi_bready;
+      clears_open <= clears_open + 3'(clear_fire) - 3'(b_seen);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_resp <= m_axi_bresp;
+  end
+
+  assign write_error = b_seen & (b_resp != 2'b00);
+  assign clears_idle = clears_open == 3'd0;
+
+  // ERRORS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_axi_error <= 1'b0;
+      pass_error <= 1'b0;
+    end else begin
+      event_axi_error <= read_error | write_error;
+      if (pass_start) begin
+        pass_error <= 1'b0;
+      end else if (read_error | write_error) begin
+        pass_error <= 1'b1;
+      end
+    end
+  end
+
+endmodule
