@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements. Rows R1 to R13 are the
+findings of the first review, S1 to S6 those of the second, and L1 holds two
+budgets that were left tight without being shown to fail. Testbench runs are
+named as selected by ``+test=NAME``, and the fixes are in plan.rst and
+interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Alternating allocations and frees at the two-cycle rate fill the
+       512-entry ring after about 2,000 cycles, while an entry waits one to
+       two passes of about 16,400 cycles, so the interval cannot stay at 2
+       over a long run.
+     - serious
+     - The two-cycle rate is stated for a ring with room, and the long-run
+       bound (256 frees a pass, one every 64 cycles) is derived. The workload
+       window starts with an empty ring and ends before it fills.
+     - workload, limits
+   * - R2
+     - On a fresh heap, the second of two back-to-back small requests
+       searched while the first one's remainder existed only in A3, and the
+       head bypass gave the popped chunk's null link. A remainder kept in its
+       own class was off the list while the count still included it.
+     - serious
+     - Carve register, compared in A1 together with the remainder that A3 is
+       forming. The head bypass is selected by the found class.
+     - review
+   * - R3
+     - A release that read the head of a class between an allocation's A1
+       and A3 lost its chunk or let one chunk be allocated twice. The
+       descriptor pool had the same race.
+     - serious
+     - Every update of one class and of the pool passes through A1 to A3 in
+       order. A release or carve push waits while an allocation in flight
+       holds the same class or the pool.
+     - review
+   * - R4
+     - An allocation accepted in cycle 0 and a free accepted in cycle 2 were
+       both answered in cycle 4, with nothing to tell them apart.
+     - serious
+     - Every response has its handshake exactly five cycles after acceptance
+       (with the response ready held high), in request order.
+     - review, workload
+   * - R5
+     - A painter write to the word under lookup at the edge that captures the
+       read address left the read undefined and was no longer in flight in
+       S4, so a bit painted before the pass could be missed.
+     - serious
+     - The painter writes at that edge and at the next are carried beside the
+       lookup and forwarded. S1 completes this fix.
+     - Murphi model 2 (bitmap-check pipeline), review_sweep
+   * - R6
+     - Exponent plus two mantissa bits over 1 to 32,768 granules gives 56
+       classes, so 64 classes left eight rows that could never hold a chunk,
+       and fewer than 56 would hand out chunks shorter than the request.
+     - serious
+     - ``CLASS_COUNT`` takes 56, 60 or 72, which keeps every class reachable
+       and gives the heap size a class of its own.
+     - limits
+   * - R7
+     - After 1,100 one-granule allocations and 1,024 frees the pool was empty
+       and the ring full, and a free held on the port blocked the allocations
+       that could return descriptors.
+     - serious
+     - Such a free is answered with RETRY and flagged in ``EVENTS``. The port
+       is never held for a full ring or an empty pool.
+     - limits
+   * - R8
+     - With one chunk in class m, a request of another class two cycles later
+       still saw m as nonempty with the same head, and both requests got the
+       chunk.
+     - serious
+     - The pop's count and nonempty bit are written at the end of A1, and the
+       head bypass is selected by the found class.
+     - review
+   * - R9
+     - A core reset between an accepted AW and its W dropped WVALID without a
+       handshake, a cut read burst left beats for the next pass, and the
+       banks kept bits of discarded entries and random bits from power-up.
+     - serious
+     - ``core_rst_n`` is the reset of the engine's AXI port, and the
+       controller's port must be reset with it. The bitmap ends clear after
+       reset before the port is ready or a pass starts (see S2).
+     - resets
+   * - R10
+     - A double free during quarantine binned the chunk twice, a range past
+       the heap wrapped onto the start of the bitmap, and a zero length had no
+       class.
+     - serious
+     - Length and range are checked and answered with ERROR. The painter
+       reads the whole range first and drops a free that finds a painted
+       granule, counting it. A second free after release cannot be detected,
+       and the specification says so.
+     - hostile
+   * - R11
+     - With the 2 KB macros mirrored so that port 0 faced north, about 156
+       routes had to cross the north row through four gaps of about 12.7 um
+       (about 120 usable tracks), and wider gaps would break 46% at 1.6:1.
+     - serious
+     - The north row is in R0 and uses port 0 alone with port 1 tied off, so
+       only side pins and tie-offs use the gaps. The descriptor pool moved
+       into flops so that one port is enough.
+     - first global route
+   * - R12
+     - Clock-to-output, size map, search, head mux, bypass and a 1.1 mm route
+       to the descriptor address summed to 12.3 to 15.3 ns in A1 at the slow
+       corner.
+     - serious
+     - The size map has its own stage (M), and responses come five cycles
+       after acceptance, within the required five.
+     - placed timing at ss_100C_1v60
+   * - R13
+     - ``signoff`` reports cells and macros over the core (about 75%), while
+       the plan meant cells over the placeable area.
+     - minor
+     - The specification defines the figure, the floorplan script holds it to
+       46%, and the README gives both.
+     - floorplan check in CI
+   * - S1
+     - On a port 0 write and a port 1 read of one word at the same edge, the
+       read is undefined. Forwarding only a mask corrected the written bit
+       and took the other bits from the undefined word, so a granule painted
+       before the pass could be missed.
+     - serious
+     - The painter writes whole words, and the sweeper forwards the whole
+       written word, with match and bit chosen in S3. The testbench's SRAM
+       models return the inverted word on that collision.
+     - review_sweep, Murphi model 2 (bitmap-check pipeline)
+   * - S2
+     - A core reset freed the whole heap while tagged capabilities into it
+       remained in memory.
+     - serious
+     - Initialisation after reset sets every bitmap bit, runs a full sweep,
+       waits for every clear and clears every bit, all before
+       ``alloc_req_ready`` rises.
+     - resets
+   * - S3
+     - A pass could end while tag clears were still queued, so a released
+       chunk could be loaded through a stale capability, or a valid new
+       capability could lose its tag.
+     - serious
+     - The epoch becomes even only after every clear of the pass has its B
+       response, and B means that the clear has taken effect.
+     - Murphi model 1 (messages), review_sweep
+   * - S4
+     - A double free dropped by the painter stayed in the ring and was
+       released a second time.
+     - serious
+     - The painter marks the entry void, and release skips void entries.
+     - hostile, Murphi model 1 (messages)
+   * - S5
+     - The CPU could copy a stale capability behind the sweep position, where
+       the running pass no longer looks.
+     - serious
+     - The CPU obligations in interface.rst forbid it, and passes start only
+       when software sets ``CTRL.AUTO_SWEEP`` or writes
+       ``COMMAND.START_PASS``.
+     - review_sweep
+   * - S6
+     - Consecutive searched allocations left no slot for the carve-register
+       push.
+     - serious
+     - The push reuses the descriptor that the same allocation popped and
+       writes it in the free descriptor-port cycle between reads. The carve
+       register keeps the larger of the two remainders.
+     - review, workload
+   * - L1
+     - The south centre gap needs about 150 of about 170 usable tracks, and
+       the clock insertion estimate is 3.1 to 3.5 ns against the 3.5 ns cap.
+     - not shown to fail
+     - No change. The first global route and the clock tree run measure
+       both.
+     - first global route, clock tree run
