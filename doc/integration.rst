@@ -68,7 +68,7 @@ interface.rst, Tag-clear writes.
 * It never writes the data of such a write.
 * It gives the B response only when the clear, or the decision not to clear,
   has taken effect.
-* It accepts up to 4 clears outstanding alongside the sweep's read bursts (256
+* It accepts up to 8 clears outstanding alongside the sweep's read bursts (256
   beats of 16 bytes, INCR), and returns the two tags of each beat on
   ``RUSER``.
 

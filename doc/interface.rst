@@ -417,7 +417,7 @@ For a write with ``AWUSER`` = 1, the tagged-SRAM controller must compare the
 stored 64-bit word with the strobed lane of ``WDATA``, clear the word's tag if
 they are equal, and never write the data. ``BRESP`` = OKAY means
 that the clear, or the decision not to clear, has taken effect in the memory.
-At most 4 clears are outstanding.
+At most 8 clears are outstanding.
 
 Responses and absent signals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

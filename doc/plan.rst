@@ -531,7 +531,7 @@ the capability as the sweeper read it. The tagged-SRAM controller compares the
 stored 64-bit word with it, clears the tag only if they are equal and never
 writes the data. A capability that the CPU stores between the sweep read and the
 clear keeps its tag. Clears use the AW, W and B channels only and never take a
-read slot. At most 4 clears are outstanding. The B response means that the
+read slot. At most 8 clears are outstanding. The B response means that the
 clear, or the decision not to clear, has taken effect. Signal values are in
 interface.rst.
 

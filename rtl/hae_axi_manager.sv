@@ -81,11 +81,16 @@ module hae_axi_manager #(
   logic         read_error;
 
   logic         clear_fire;
-  logic [2:0]   clears_open;
+  logic [3:0]   clears_open;           // counted from acceptance until the B response
+  logic         aw_out_free;
+  logic         aw_hold_valid;
   logic [14:0]  aw_word;
-  logic         w_clock;
+  logic [14:0]  aw_hold_word;
+  logic         w_out_free;
+  logic         w_hold_valid;
+  logic         w_hold_high;
+  logic [63:0]  w_hold_data;
   logic         strobe_high;
-  logic         strobe_low;
   logic         b_seen;
   logic [1:0]   b_resp;
   logic         write_error;
@@ -193,49 +198,61 @@ module hae_axi_manager #(
   assign read_error = beat_accept & ~beat_okay;
 
   // WRITE ADDRESS AND DATA
-  assign clear_ready = ~m_axi_awvalid & ~m_axi_wvalid & ~clears_open[2];
+  // Each channel has its pin register and one holding register, so a clear can be taken every
+  // cycle while AWREADY and WREADY only steer registers.
+  assign clear_ready = ~aw_hold_valid & ~w_hold_valid & (clears_open < 4'd8);
   assign clear_fire = clear_valid & clear_ready;
+  assign aw_out_free = ~m_axi_awvalid | m_axi_awready;
+  assign w_out_free = ~m_axi_wvalid | m_axi_wready;
   assign m_axi_awaddr = {HEAP_BASE[31:18], aw_word, 3'b000};
-  assign m_axi_wstrb = {{8{strobe_high}}, {8{strobe_low}}};
+  assign m_axi_wstrb = {{8{strobe_high}}, {8{~strobe_high}}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_awvalid <= 1'b0;
+      aw_hold_valid <= 1'b0;
       m_axi_wvalid <= 1'b0;
+      w_hold_valid <= 1'b0;
     end else begin
-      if (clear_fire) begin
-        m_axi_awvalid <= 1'b1;
-      end else if (m_axi_awready) begin
-        m_axi_awvalid <= 1'b0;
+      if (aw_out_free) begin
+        m_axi_awvalid <= aw_hold_valid | clear_fire;
+        aw_hold_valid <= aw_hold_valid & clear_fire;
+      end else if (clear_fire) begin
+        aw_hold_valid <= 1'b1;
       end
-      if (clear_fire) begin
-        m_axi_wvalid <= 1'b1;
-      end else if (m_axi_wready) begin
-        m_axi_wvalid <= 1'b0;
+      if (w_out_free) begin
+        m_axi_wvalid <= w_hold_valid | clear_fire;
+        w_hold_valid <= w_hold_valid & clear_fire;
+      end else if (clear_fire) begin
+        w_hold_valid <= 1'b1;
       end
     end
   end
 
+  // AW REGISTERS
   always_ff @(posedge clk) begin
-    if (clear_fire) begin
+    if (aw_out_free & aw_hold_valid) begin
+      aw_word <= aw_hold_word;
+    end else if (aw_out_free & clear_fire) begin
       aw_word <= clear_word;
-      strobe_high <= clear_word[0];
-      strobe_low <= ~clear_word[0];
+    end
+    if (clear_fire & (aw_hold_valid | ~aw_out_free)) begin
+      aw_hold_word <= clear_word;
     end
   end
 
-  hae_clock_gate u_w_gate (
-    .clk         (clk),
-    .enable      (clear_fire),
-    .test_enable (scan_en),
-    .gated_clk   (w_clock)
-  );
-
-  always_ff @(posedge w_clock) begin
-    if (clear_word[0]) begin
-      m_axi_wdata <= {clear_data, 64'd0};
-    end else begin
-      m_axi_wdata <= {64'd0, clear_data};
+  // W REGISTERS
+  always_ff @(posedge clk) begin
+    if (w_out_free & w_hold_valid) begin
+      strobe_high <= w_hold_high;
+      m_axi_wdata <= w_hold_high ? {w_hold_data, 64'd0} : {64'd0, w_hold_data};
+    end else if (w_out_free & clear_fire) begin
+      strobe_high <= clear_word[0];
+      m_axi_wdata <= clear_word[0] ? {clear_data, 64'd0} : {64'd0, clear_data};
+    end
+    if (clear_fire & (w_hold_valid | ~w_out_free)) begin
+      w_hold_high <= clear_word[0];
+      w_hold_data <= clear_data;
     end
   end
 
@@ -245,11 +262,11 @@ module hae_axi_manager #(
     if (!rst_n) begin
       m_axi_bready <= 1'b0;
       b_seen <= 1'b0;
-      clears_open <= 3'd0;
+      clears_open <= 4'd0;
     end else begin
       m_axi_bready <= 1'b1;
       b_seen <= m_axi_bvalid & m_axi_bready;
-      clears_open <= clears_open + 3'(clear_fire) - 3'(b_seen);
+      clears_open <= clears_open + 4'(clear_fire) - 4'(b_seen);
     end
   end
 
@@ -258,7 +275,7 @@ module hae_axi_manager #(
   end
 
   assign write_error = b_seen & (b_resp != 2'b00);
-  assign clears_idle = clears_open == 3'd0;
+  assign clears_idle = clears_open == 4'd0;
 
   // ERRORS
   always_ff @(posedge clk or negedge rst_n) begin
