@@ -93,6 +93,8 @@ module bintulu_hae #(
   logic         painter_done;
   logic         painter_dropped;
   logic         painter_busy;
+  logic         paint_backlog;
+  logic         painter_status;
 
   // BITMAP PORT 0
   logic         bitmap_enable;
@@ -111,6 +113,9 @@ module bintulu_hae #(
   logic [1:0]   beat_tag;
   logic         clear_valid;
   logic         clear_ready;
+  logic         clear_pair;
+  logic [63:0]  clear_pair_data;
+  logic         clear_pair_ready;
   logic [14:0]  clear_word;
   logic [63:0]  clear_data;
   logic         clears_idle;
@@ -229,6 +234,7 @@ module bintulu_hae #(
     .ring_count        (ring_count),
     .double_frees      (double_frees),
     .event_double_free (event_double_free),
+    .paint_backlog     (paint_backlog),
     .painter_valid     (painter_valid),
     .painter_check     (painter_check),
     .painter_set       (painter_set),
@@ -240,6 +246,9 @@ module bintulu_hae #(
     .pass_done         (pass_done),
     .pass_error        (pass_error)
   );
+
+  // STATUS.PAINTER_BUSY also covers frees that wait in the ring, so software can wait for all painting.
+  assign painter_status = painter_busy | paint_backlog;
 
   hae_painter u_painter (
     .clk               (core_clk),
@@ -272,6 +281,9 @@ module bintulu_hae #(
     .beat_tag          (beat_tag),
     .clear_valid       (clear_valid),
     .clear_ready       (clear_ready),
+    .clear_pair        (clear_pair),
+    .clear_pair_data   (clear_pair_data),
+    .clear_pair_ready  (clear_pair_ready),
     .clear_word        (clear_word),
     .clear_data        (clear_data),
     .clears_idle       (clears_idle),
@@ -301,6 +313,9 @@ module bintulu_hae #(
     .beat_tag        (beat_tag),
     .clear_valid     (clear_valid),
     .clear_ready     (clear_ready),
+    .clear_pair      (clear_pair),
+    .clear_pair_data (clear_pair_data),
+    .clear_pair_ready (clear_pair_ready),
     .clear_word      (clear_word),
     .clear_data      (clear_data),
     .clears_idle     (clears_idle),
@@ -372,7 +387,7 @@ module bintulu_hae #(
     .bin_select             (bin_select),
     .engine_ready           (engine_ready),
     .pass_active            (pass_active),
-    .painter_busy           (painter_busy),
+    .painter_busy           (painter_status),
     .ring_full              (ring_full),
     .pool_empty             (pool_empty),
     .epoch                  (epoch),

@@ -20,6 +20,9 @@ module hae_axi_manager #(
   // TAG CLEARS
   input  logic         clear_valid,
   output logic         clear_ready,
+  input  logic         clear_pair,
+  input  logic [63:0]  clear_pair_data,
+  output logic         clear_pair_ready,
   input  logic [14:0]  clear_word,
   input  logic [63:0]  clear_data,
   output logic         clears_idle,
@@ -81,6 +84,7 @@ module hae_axi_manager #(
   logic         read_error;
 
   logic         clear_fire;
+  logic         pair_fire;
   logic [3:0]   clears_open;           // counted from acceptance until the B response
   logic         aw_out_free;
   logic         aw_hold_valid;
@@ -200,8 +204,12 @@ module hae_axi_manager #(
   // WRITE ADDRESS AND DATA
   // Each channel has its pin register and one holding register, so a clear can be taken every
   // cycle while AWREADY and WREADY only steer registers.
+  // A beat with both lanes to clear hands over both clears at once: lane 0 goes to the pin
+  // registers and lane 1 to the holding registers, so the beat leaves the queue in one cycle.
   assign clear_ready = ~aw_hold_valid & ~w_hold_valid & (clears_open < 4'd8);
-  assign clear_fire = clear_valid & clear_ready;
+  assign clear_pair_ready = ~m_axi_awvalid & ~m_axi_wvalid & ~aw_hold_valid & ~w_hold_valid & (clears_open < 4'd7);
+  assign pair_fire = clear_valid & clear_pair & clear_pair_ready;
+  assign clear_fire = clear_valid & clear_ready & ~pair_fire;
   assign aw_out_free = ~m_axi_awvalid | m_axi_awready;
   assign w_out_free = ~m_axi_wvalid | m_axi_wready;
   assign m_axi_awaddr = {HEAP_BASE[31:18], aw_word, 3'b000};
@@ -214,43 +222,60 @@ module hae_axi_manager #(
       m_axi_wvalid <= 1'b0;
       w_hold_valid <= 1'b0;
     end else begin
-      if (aw_out_free) begin
-        m_axi_awvalid <= aw_hold_valid | clear_fire;
-        aw_hold_valid <= aw_hold_valid & clear_fire;
-      end else if (clear_fire) begin
+      if (pair_fire) begin
+        m_axi_awvalid <= 1'b1;
         aw_hold_valid <= 1'b1;
-      end
-      if (w_out_free) begin
-        m_axi_wvalid <= w_hold_valid | clear_fire;
-        w_hold_valid <= w_hold_valid & clear_fire;
-      end else if (clear_fire) begin
+        m_axi_wvalid <= 1'b1;
         w_hold_valid <= 1'b1;
+      end else begin
+        if (aw_out_free) begin
+          m_axi_awvalid <= aw_hold_valid | clear_fire;
+          aw_hold_valid <= aw_hold_valid & clear_fire;
+        end else if (clear_fire) begin
+          aw_hold_valid <= 1'b1;
+        end
+        if (w_out_free) begin
+          m_axi_wvalid <= w_hold_valid | clear_fire;
+          w_hold_valid <= w_hold_valid & clear_fire;
+        end else if (clear_fire) begin
+          w_hold_valid <= 1'b1;
+        end
       end
     end
   end
 
   // AW REGISTERS
   always_ff @(posedge clk) begin
-    if (aw_out_free & aw_hold_valid) begin
+    if (pair_fire) begin
+      aw_word <= clear_word;
+    end else if (aw_out_free & aw_hold_valid) begin
       aw_word <= aw_hold_word;
     end else if (aw_out_free & clear_fire) begin
       aw_word <= clear_word;
     end
-    if (clear_fire & (aw_hold_valid | ~aw_out_free)) begin
+    if (pair_fire) begin
+      aw_hold_word <= {clear_word[14:1], 1'b1};
+    end else if (clear_fire & (aw_hold_valid | ~aw_out_free)) begin
       aw_hold_word <= clear_word;
     end
   end
 
   // W REGISTERS
   always_ff @(posedge clk) begin
-    if (w_out_free & w_hold_valid) begin
+    if (pair_fire) begin
+      strobe_high <= 1'b0;
+      m_axi_wdata <= {64'd0, clear_data};
+    end else if (w_out_free & w_hold_valid) begin
       strobe_high <= w_hold_high;
       m_axi_wdata <= w_hold_high ? {w_hold_data, 64'd0} : {64'd0, w_hold_data};
     end else if (w_out_free & clear_fire) begin
       strobe_high <= clear_word[0];
       m_axi_wdata <= clear_word[0] ? {clear_data, 64'd0} : {64'd0, clear_data};
     end
-    if (clear_fire & (w_hold_valid | ~w_out_free)) begin
+    if (pair_fire) begin
+      w_hold_high <= 1'b1;
+      w_hold_data <= clear_pair_data;
+    end else if (clear_fire & (w_hold_valid | ~w_out_free)) begin
       w_hold_high <= clear_word[0];
       w_hold_data <= clear_data;
     end
@@ -266,7 +291,7 @@ module hae_axi_manager #(
     end else begin
       m_axi_bready <= 1'b1;
       b_seen <= m_axi_bvalid & m_axi_bready;
-      clears_open <= clears_open + 4'(clear_fire) - 4'(b_seen);
+      clears_open <= clears_open + 4'(clear_fire) + {2'd0, pair_fire, 1'b0} - 4'(b_seen);
     end
   end
 

@@ -22,6 +22,7 @@ module hae_quarantine (
   output logic [9:0]  ring_count,
   output logic [15:0] double_frees,
   output logic        event_double_free,
+  output logic        paint_backlog,     // an accepted free is not yet painted
 
   // PAINTER
   output logic        painter_valid,
@@ -307,5 +308,6 @@ module hae_quarantine (
   end
 
   assign pass_active = epoch[0];
+  assign paint_backlog = paint != tail;
 
 endmodule

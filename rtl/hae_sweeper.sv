@@ -15,6 +15,9 @@ module hae_sweeper #(
   // TAG CLEARS
   output logic         clear_valid,
   input  logic         clear_ready,
+  output logic         clear_pair,        // both lanes of the head beat need a clear
+  output logic [63:0]  clear_pair_data,   // lane 1 data of such a beat
+  input  logic         clear_pair_ready,
   output logic [14:0]  clear_word,      // 8-byte word index in the heap
   output logic [63:0]  clear_data,
   input  logic         clears_idle,
@@ -75,19 +78,20 @@ module hae_sweeper #(
   logic [1:0]        memory_bit;
   logic [1:0]        found;
 
-  logic [1:0]        tail_slot;
-  logic [1:0]        head_slot;
-  logic [1:0]        check_slot;
-  logic [2:0]        slot_count;
-  logic [3:0]        slot_checked;
-  logic [3:0][1:0]   slot_clear;
-  logic [3:0][127:0] slot_data;
+  logic [2:0]        tail_slot;
+  logic [2:0]        head_slot;
+  logic [2:0]        check_slot;
+  logic [3:0]        slot_count;
+  logic [7:0]        slot_checked;
+  logic [7:0][1:0]   slot_clear;
+  logic [7:0][127:0] slot_data;
   logic [1:0]        check_clear;
   logic              check_pop;
   logic              head_checked;
   logic [1:0]        head_clear;
   logic              clear_lane;
   logic              clear_fire;
+  logic              pair_fire;
   logic              pop_cleared;
   logic              pop_checked;
   logic              slot_pop;
@@ -315,28 +319,30 @@ module hae_sweeper #(
   end
 
   // TAG-CLEAR QUEUE
-  // Four beat slots, allocated in order when a beat enters S2 and freed in order. A beat without
+  // Eight beat slots, allocated in order when a beat enters S2 and freed in order. A beat without
   // a clear frees its slot when S4 finishes it, so the queue fills only with beats waiting to clear.
   assign check_clear = slot_clear[check_slot] | found;
   assign check_pop = s4_last & (check_slot == head_slot) & (check_clear == 2'b00);
 
-  assign head_checked = slot_checked[head_slot] & (slot_count != 3'd0);
+  assign head_checked = slot_checked[head_slot] & (slot_count != 4'd0);
   assign head_clear = slot_clear[head_slot];
   assign clear_valid = head_checked & (head_clear != 2'b00);
   assign clear_lane = ~head_clear[0];
-  assign clear_fire = clear_valid & clear_ready;
-  assign pop_cleared = clear_fire & (head_clear != 2'b11);
+  assign clear_pair = head_clear == 2'b11;
+  assign pair_fire = clear_valid & clear_pair & clear_pair_ready;
+  assign clear_fire = clear_valid & clear_ready & ~pair_fire;
+  assign pop_cleared = (clear_fire & ~clear_pair) | pair_fire;
   assign pop_checked = head_checked & (head_clear == 2'b00);
   assign slot_pop = pop_cleared | pop_checked | check_pop;
-  assign slot_free = ~slot_count[2] | pop_cleared | pop_checked;
+  assign slot_free = ~slot_count[3] | pop_cleared | pop_checked;
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     logic         slot_clock;
     logic [127:0] data;
 
     hae_clock_gate u_gate (
       .clk         (clk),
-      .enable      (s2_load & (tail_slot == 2'(slot))),
+      .enable      (s2_load & (tail_slot == 3'(slot))),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -350,17 +356,17 @@ module hae_sweeper #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_checked <= 4'd0;
+      slot_checked <= 8'd0;
       slot_clear <= '0;
     end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (s2_load & (tail_slot == 2'(slot))) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (s2_load & (tail_slot == 3'(slot))) begin
           slot_checked[slot] <= 1'b0;
           slot_clear[slot] <= 2'b00;
-        end else if ((s4_last | (s4_lookup != 2'b00)) & (check_slot == 2'(slot))) begin
+        end else if ((s4_last | (s4_lookup != 2'b00)) & (check_slot == 3'(slot))) begin
           slot_checked[slot] <= s4_last;
           slot_clear[slot] <= check_clear;
-        end else if (clear_fire & (head_slot == 2'(slot))) begin
+        end else if (clear_fire & (head_slot == 3'(slot))) begin
           slot_clear[slot][clear_lane] <= 1'b0;
         end
       end
@@ -369,27 +375,28 @@ module hae_sweeper #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_slot <= 2'd0;
-      head_slot <= 2'd0;
-      check_slot <= 2'd0;
-      slot_count <= 3'd0;
+      tail_slot <= 3'd0;
+      head_slot <= 3'd0;
+      check_slot <= 3'd0;
+      slot_count <= 4'd0;
     end else begin
       if (s2_load) begin
-        tail_slot <= tail_slot + 2'd1;
+        tail_slot <= tail_slot + 3'd1;
       end
       if (slot_pop) begin
-        head_slot <= head_slot + 2'd1;
+        head_slot <= head_slot + 3'd1;
       end
       if (s4_last) begin
-        check_slot <= check_slot + 2'd1;
+        check_slot <= check_slot + 3'd1;
       end
-      slot_count <= slot_count + 3'(s2_load) - 3'(slot_pop);
+      slot_count <= slot_count + 4'(s2_load) - 4'(slot_pop);
     end
   end
 
   // CLEAR REQUEST
   assign head_data = slot_data[head_slot];
   assign clear_data = clear_lane ? head_data[127:64] : head_data[63:0];
+  assign clear_pair_data = head_data[127:64];
   assign clear_word = {beat_count[13:0], clear_lane};
 
   // PASS COUNTERS
@@ -416,7 +423,9 @@ module hae_sweeper #(
       if (s2_hold) begin
         conflict_count <= conflict_count + 16'd1;
       end
-      if (clear_fire) begin
+      if (pair_fire) begin
+        clear_count <= clear_count + 16'd2;
+      end else if (clear_fire) begin
         clear_count <= clear_count + 16'd1;
       end
     end
