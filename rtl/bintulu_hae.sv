@@ -1,6 +1,6 @@
 // Top level of the heap allocation and revocation engine.
 module bintulu_hae #(
-  parameter int          CLASS_COUNT = 56,
+  parameter int          CLASS_COUNT = 72,
   parameter logic [31:0] HEAP_BASE   = 32'h2004_0000
 ) (
   input  logic         core_clk,

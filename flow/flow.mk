@@ -1,0 +1,118 @@
+FLOW_BUILD := build/flow
+FLOW_THREADS := 8
+FLOW_SDC ?= constraints/bintulu_hae.sdc
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS := $(foreach sram,$(SRAMS),$(FLOW_BUILD)/views/$(sram).lef $(FLOW_BUILD)/views/$(sram)_TT_1p8V_25C.lib)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+ORFS_WORK := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/bintulu_hae/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS)
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_LOGS := $(FLOW_BUILD)/logs
+
+export FLOW_BUILD FLOW_SDC FLOW_THREADS
+
+.PHONY: synth floorplan global-place place cts route flow-image early check-floorplan FORCE
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
+# only when the digest of its inputs differs from the one it holds.
+define content_stamp
+$(FLOW_BUILD)/$(1).inputs: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# MACRO VIEWS
+$(FLOW_BUILD)/views/%_TT_1p8V_25C.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_BUILD)/views/%.lef: $(SRAM_VIEWS)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) design.json $(FLOW_SDC) flow/config.mk flow/scripts/synth.tcl $(VIEWS)
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	$(OPENROAD) -log $(FLOW_LOGS)/synth_report.log flow/scripts/synth_report.tcl
+
+synth: $(FLOW_BUILD)/synth.v
+
+# FLOORPLAN, SCAN REPLACEMENT AND POWER GRID
+FLOORPLAN_INPUTS := $(FLOW_BUILD)/synth.v $(FLOW_SDC) $(VIEWS) flow/settings.tcl flow/scripts/load.tcl \
+                    flow/scripts/floorplan.tcl flow/scripts/pdn.tcl
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) -log $(FLOW_LOGS)/floorplan.log flow/scripts/floorplan.tcl
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+GLOBAL_PLACE_INPUTS := $(FLOW_BUILD)/floorplan.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl \
+                       flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+$(eval $(call content_stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/global_place.log flow/scripts/global_place.tcl
+
+global-place: $(FLOW_BUILD)/global_place.odb
+
+# REPAIR AND DETAILED PLACEMENT
+PLACE_INPUTS := $(FLOW_BUILD)/global_place.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl \
+                flow/scripts/place.tcl
+$(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/place.log flow/scripts/place.tcl
+
+place: $(FLOW_BUILD)/place.odb
+
+# CLOCK TREE AND HOLD REPAIR
+CTS_INPUTS := $(FLOW_BUILD)/place.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/cts.tcl
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/cts.log flow/scripts/cts.tcl
+
+cts: $(FLOW_BUILD)/cts.odb
+
+# ROUTING
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/route.tcl
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/route.log flow/scripts/route.tcl
+
+route: $(FLOW_BUILD)/route.odb
+
+# LAYOUT PICTURE
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui -log $(FLOW_LOGS)/image.log flow/scripts/image.tcl
+
+flow-image: $(FLOW_BUILD)/place.png
+
+# CHECKS ON THE PLACED DESIGN
+early: $(FLOW_BUILD)/global_place.odb
+	signoff run signoff/bintulu_hae.toml --early $(FLOW_BUILD)/global_place.odb
+
+check-floorplan: $(FLOW_BUILD)/global_place.odb
+	CHECK_DB=$(FLOW_BUILD)/global_place.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) tests/check_floorplan.tcl
+	@if CHECK_DB=$(FLOW_BUILD)/global_place.odb CHECK_SETTINGS=tests/cases/bad_settings.tcl \
+	    $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed the bad settings of tests/cases"; exit 1; \
+	fi
+	grep '^FAIL settings.layers' $(FLOW_LOGS)/check_floorplan_bad.log
+	grep '^FAIL settings.chains' $(FLOW_LOGS)/check_floorplan_bad.log
+	grep '^FAIL keepout.rows' $(FLOW_LOGS)/check_floorplan_bad.log

@@ -1,0 +1,9 @@
+read_db $::env(FLOW_BUILD)/place.odb
+
+# Without an explicit area the image writer fails on this layout, so the die is given.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -width 1600 [file normalize $::env(FLOW_BUILD)/place.png]

@@ -1,0 +1,69 @@
+source flow/settings.tcl
+
+set flow_build $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# Placement times at the slow corner alone. The clock tree and routing stages also repair hold at the
+# fast corner.
+proc read_libraries {{corners slow}} {
+  global flow_build cell_lib_dir
+  set cell_libs [dict create slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $cell_lib_dir/[dict get $cell_libs $corner]
+    foreach lib [lsort [glob $flow_build/views/*.lib]] {
+      read_liberty {*}$scope $lib
+    }
+  }
+}
+
+# A constraint that names nothing is an error here, not a warning.
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::env(FLOW_SDC)]
+  if {[regexp -line {^\[WARNING STA-\d+\].*} $messages line]} {
+    error "constraints: $line"
+  }
+}
+
+# An unconstrained endpoint, a missing input delay, a loop or a clock fault stops the flow. Unclocked
+# register pins are left to sign-off, since tied-off macro clocks show as such.
+proc check_constraints {} {
+  tee -variable messages {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+    -unconstrained_endpoints -loops -generated_clocks}
+  if {[string trim $messages] ne ""} {
+    error "check_setup:\n$messages"
+  }
+}
+
+# Each stage reads the database of the one before and times at the slow corner.
+proc load_stage {database {corners slow}} {
+  global platform_dir
+  read_libraries $corners
+  read_db $database
+  read_constraints
+  source $platform_dir/setRC.tcl
+}
+
+proc write_stage {name} {
+  global flow_build
+  write_db $flow_build/$name.odb.tmp
+  file rename -force $flow_build/$name.odb.tmp $flow_build/$name.odb
+}
+
+proc find_macro {master_name instance_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $instance_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master_name matching $instance_pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}

@@ -1,0 +1,35 @@
+source flow/scripts/load.tcl
+load_stage $flow_build/global_place.odb
+
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow* */sky130_fd_sc_hd__sdlclkp* */sky130_fd_sc_hd__dlclkp*}]
+estimate_parasitics -placement
+
+check_constraints
+
+# ELECTRICAL REPAIR
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design
+
+# LEGALIZATION AND SETUP REPAIR
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# PLACED TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+set report_file $flow_build/reports/place_timing.txt
+report_worst_slack -max > $report_file
+report_tns >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report_file
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $report_file
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_stage place

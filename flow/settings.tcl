@@ -1,0 +1,35 @@
+# FLOORPLAN
+set target_utilization 0.46          ;# standard cells and taps over the placeable core
+set die_aspect_ratio 1.6
+set core_margin 10.0
+set macro_halo 6.0
+set north_gap_min 12.0
+set south_channel 45.0                ;# painter bank slices below the south row
+set south_centre_gap 80.0             ;# APB, scan, clocks and resets
+set south_side_gap_min 35.0
+set sram_edge_pitch 6.9
+set sram_edge_offset 0.8
+set gap_mouth_depth 20.0
+
+# PINS
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# POWER GRID
+set power_net VPWR
+set ground_net VGND
+set strap_met4 {width 1.6 pitch 54.4 offset 27.2}
+set strap_met5 {width 1.6 pitch 27.2 offset 13.6}
+
+# PLACEMENT
+set place_density 0.62
+set tap_distance 14
+
+# SCAN
+set scan_chain_count 8
+set scan_core_chains 7                ;# scan_in/scan_out [6:0] on core_clk, [7] on pclk
+
+# ROUTING
+set signal_bottom_layer met1
+set signal_top_layer met4
+set clock_bottom_layer met3
