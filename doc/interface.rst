@@ -473,7 +473,7 @@ access is performed there.
      - RO
      - ``READY`` = 0
      - [0] ``READY`` (initialisation done), [1] ``PASS_ACTIVE`` (epoch odd),
-       [2] ``PAINTER_BUSY``, [3] ``RING_FULL`` (512 entries),
+       [2] ``PAINTER_BUSY`` (painter working, or a free waiting to be painted), [3] ``RING_FULL`` (512 entries),
        [4] ``POOL_EMPTY`` (no free descriptor)
    * - 0x14
      - ``EVENTS``

@@ -425,8 +425,17 @@ The painter always writes whole 32-bit words, by read-modify-write, on port 0
 of the banks. The sweeper's forwarding relies on this (see `Sweep pass`_). It
 also clears the bits of an entry at release.
 
-A double free after the release of the first free cannot be detected, because
-the bits are clear by then. The CPU must free each allocation exactly once.
+Painting has priority over release. A release begins only when every entry in
+the ring has been painted, so a second free that is already in the ring when
+the release of its chunk would begin is checked first and dropped. A second free
+that arrives after the release has begun is a free after release. It cannot be
+detected, because the bits are clear by then, so the CPU must free each
+allocation exactly once. The message model found this race (see the model
+checking notes).
+
+``STATUS.PAINTER_BUSY`` is 1 while the painter works or an accepted free waits
+in the ring to be painted. Software that wants a pass to cover every free so far
+waits for it to read 0 before it writes ``START_PASS``.
 
 Epochs and release
 ~~~~~~~~~~~~~~~~~~
@@ -491,6 +500,9 @@ engine sends a tag clear for that capability's 64-bit word.
 
 A pass takes 16,384 beats plus the pipeline fill and one cycle for each bank
 conflict, about 16,400 cycles when the controller returns a beat every cycle.
+Beats wait for their tag clears in an eight-beat queue behind S2, and a beat
+with both lanes to clear hands both clears to the AXI manager in one cycle, so
+that clears slow the stream only when the controller holds back AW, W or B.
 
 Painter writes against sweeper reads
 """"""""""""""""""""""""""""""""""""
@@ -648,8 +660,12 @@ After ``core_rst_n`` is released, the engine initialises before
    base is in the heap.
 3. It clears every bitmap bit (256 cycles).
 
-Then ``STATUS.READY`` becomes 1 with the epoch at 0, and ``alloc_req_ready``
-rises. The sequence takes about 17,000 cycles. It is needed because the reset
+If the pass sees an AXI error, step 2 is run again, because a beat that was not
+read may hold a capability that kept its tag. During the sequence
+``STATUS.READY`` and ``STATUS.PASS_ACTIVE`` read 0, the epoch does not count,
+and ``START_PASS`` is ignored. The pass does update ``PASS_CONFLICTS`` and
+``PASS_CLEARS``. Then ``STATUS.READY`` becomes 1 with the epoch at 0, and
+``alloc_req_ready`` rises. The sequence takes about 17,000 cycles. It is needed because the reset
 hands the heap out again from scratch, so every old capability into the heap
 must have lost its tag before any chunk is granted again. It also removes bits
 left from discarded quarantine entries and the random bank contents at power-up.
@@ -752,8 +768,22 @@ We derive the core from an estimated cell area of about 0.46 mm2:
 * The rows stack up to 416.54 + 450 + 397.5 + 45 = 1,309 um, inside the height.
 * With the macros counted the figure is (0.46 + 1.617) / 2.756 = 75%.
 
-The final outline follows the measured cell area of the first synthesis and is
-recorded in this section at RTL freeze.
+The first synthesis at CLASS_COUNT 72 (run R03) measured 0.293 mm2 of cells
+after scan replacement, with taps, well below the 0.46 mm2 estimate. A core
+sized for 46% would be 0.64 mm2 placeable plus the macros, about 1.91 x 1.19 mm
+at 1.6:1, and neither macro row fits in 1.91 mm (the north row is 2,049 um of
+macros, the south row 1,919 um plus its gaps). We therefore keep the outline
+that the north row sets:
+
+* die 2,119.2 x 1,324.5 um (1.600:1), core 2,099.0 x 1,302.9 um from
+  (10.12, 10.88) um;
+* 1.040 mm2 of placeable rows, so the utilization is 28.2% at the floorplan and
+  about 35% after placement buffering;
+* 69.8% with the macros counted, the figure that ``signoff`` reports.
+
+The 46% target is not met, and it stays listed as open. It can be met only by a
+larger design or by another macro arrangement, and the outline is fixed at RTL
+freeze.
 
 Pins
 ~~~~

@@ -105,7 +105,7 @@ flow-image: $(FLOW_BUILD)/place.png
 
 # CHECKS ON THE PLACED DESIGN
 early: $(FLOW_BUILD)/global_place.odb
-	signoff run signoff/bintulu_hae.toml --early $(FLOW_BUILD)/global_place.odb
+	signoff run signoff/bintulu_hae.toml --early $(FLOW_BUILD)/global_place.odb --out build/signoff/early
 
 check-floorplan: $(FLOW_BUILD)/global_place.odb
 	CHECK_DB=$(FLOW_BUILD)/global_place.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) tests/check_floorplan.tcl

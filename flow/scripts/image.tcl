@@ -6,4 +6,8 @@ set dbu [[ord::get_db_block] getDefUnits]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1600 [file normalize $::env(FLOW_BUILD)/place.png]
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -area $area -width $width [file normalize $::env(FLOW_BUILD)/place.png]

@@ -1,0 +1,58 @@
+Runs
+====
+
+One row a run that decided something. Timing is at ss_100C_1v60 with 5% OCV,
+0.4 ns setup uncertainty and the SRAMs' typical-only Liberty derated by 10%, so
+every slack that includes a macro path is an estimate. Placed runs use ideal
+clocks. Area is the standard-cell area after scan replacement with taps; the
+seven macros add 1.617 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 10 10 9 9 8 16
+
+   * - Run
+     - What changed
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - first synthesis, CLASS_COUNT 56, stock adder map
+     - detailed placement
+     - -1.55
+     - -175.2
+     - not run
+     - not run
+     - not run
+     - 255,898
+   * - R02
+     - ABC area script, no adder map, -noabc
+     - detailed placement
+     - +1.53 (core_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 270,423
+   * - R03
+     - CLASS_COUNT 72, one clear a cycle, eight-beat clear queue
+     - detailed placement
+     - +1.88 (core_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 292,890
+
+Bench runs on the RTL are recorded in `b01_first_bench`_.
+
+.. _b01_first_bench: b01_first_bench.rst
+
+Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
+`r02_fast_adders.rst <r02_fast_adders.rst>`_,
+`r03_class_count_72.rst <r03_class_count_72.rst>`_,
+`b01_first_bench.rst <b01_first_bench.rst>`_.
