@@ -20,7 +20,7 @@ function:
 # MODELS
 -include model/model.mk
 
-ci: function early check-floorplan
+ci: global-place function early check-floorplan
 
 clean:
 	rm -rf build/*

@@ -41,6 +41,7 @@ SYNTH_INPUTS := $(RTL_FILES) design.json $(FLOW_SDC) flow/config.mk flow/scripts
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
