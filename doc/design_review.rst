@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice against the requirements. Rows R1 to R13 are the
 findings of the first review, S1 to S6 those of the second, and L1 holds two
 budgets that were left tight without being shown to fail. Testbench runs are
-named as selected by ``+test=NAME``, and the fixes are in plan.rst and
-interface.rst.
+named as selected by ``+test=NAME``, and the fixes are in the specification and
+the interface description.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ interface.rst.
      - The two-cycle rate is stated for a ring with room, and the long-run
        bound (256 frees a pass, one every 64 cycles) is derived. The workload
        window starts with an empty ring and ends before it fills.
-     - workload, limits
+     - workload (the long-run free rate is derived in the specification; no run measures it yet)
    * - R2
      - On a fresh heap, the second of two back-to-back small requests
        searched while the first one's remainder existed only in A3, and the
@@ -34,7 +34,7 @@ interface.rst.
      - serious
      - Carve register, compared in A1 together with the remainder that A3 is
        forming. The head bypass is selected by the found class.
-     - review
+     - alloc
    * - R3
      - A release that read the head of a class between an allocation's A1
        and A3 lost its chunk or let one chunk be allocated twice. The
@@ -43,14 +43,14 @@ interface.rst.
      - Every update of one class and of the pool passes through A1 to A3 in
        order. A release or carve push waits while an allocation in flight
        holds the same class or the pool.
-     - review
+     - alloc, stress
    * - R4
      - An allocation accepted in cycle 0 and a free accepted in cycle 2 were
        both answered in cycle 4, with nothing to tell them apart.
      - serious
      - Every response has its handshake exactly five cycles after acceptance
        (with the response ready held high), in request order.
-     - review, workload
+     - alloc, workload
    * - R5
      - A painter write to the word under lookup at the edge that captures the
        read address left the read undefined and was no longer in flight in
@@ -58,7 +58,7 @@ interface.rst.
      - serious
      - The painter writes at that edge and at the next are carried beside the
        lookup and forwarded. S1 completes this fix.
-     - Murphi model 2 (bitmap-check pipeline), review_sweep
+     - Murphi model 2 (bitmap-check pipeline), revoke
    * - R6
      - Exponent plus two mantissa bits over 1 to 32,768 granules gives 56
        classes, so 64 classes left eight rows that could never hold a chunk,
@@ -66,7 +66,7 @@ interface.rst.
      - serious
      - ``CLASS_COUNT`` takes 56, 60 or 72, which keeps every class reachable
        and gives the heap size a class of its own.
-     - limits
+     - alloc
    * - R7
      - After 1,100 one-granule allocations and 1,024 frees the pool was empty
        and the ring full, and a free held on the port blocked the allocations
@@ -74,7 +74,7 @@ interface.rst.
      - serious
      - Such a free is answered with RETRY and flagged in ``EVENTS``. The port
        is never held for a full ring or an empty pool.
-     - limits
+     - exhaust
    * - R8
      - With one chunk in class m, a request of another class two cycles later
        still saw m as nonempty with the same head, and both requests got the
@@ -82,7 +82,7 @@ interface.rst.
      - serious
      - The pop's count and nonempty bit are written at the end of A1, and the
        head bypass is selected by the found class.
-     - review
+     - alloc
    * - R9
      - A core reset between an accepted AW and its W dropped WVALID without a
        handshake, a cut read burst left beats for the next pass, and the
@@ -91,7 +91,7 @@ interface.rst.
      - ``core_rst_n`` is the reset of the engine's AXI port, and the
        controller's port must be reset with it. The bitmap ends clear after
        reset before the port is ready or a pass starts (see S2).
-     - resets
+     - sweep_reset, resets
    * - R10
      - A double free during quarantine binned the chunk twice, a range past
        the heap wrapped onto the start of the bitmap, and a zero length had no
@@ -101,7 +101,7 @@ interface.rst.
        reads the whole range first and drops a free that finds a painted
        granule, counting it. A second free after release cannot be detected,
        and the specification says so.
-     - hostile
+     - revoke
    * - R11
      - With the 2 KB macros mirrored so that port 0 faced north, about 156
        routes had to cross the north row through four gaps of about 12.7 um
@@ -110,7 +110,7 @@ interface.rst.
      - The north row is in R0 and uses port 0 alone with port 1 tied off, so
        only side pins and tie-offs use the gaps. The descriptor pool moved
        into flops so that one port is enough.
-     - first global route
+     - first global route (not yet run)
    * - R12
      - Clock-to-output, size map, search, head mux, bypass and a 1.1 mm route
        to the descriptor address summed to 12.3 to 15.3 ns in A1 at the slow
@@ -118,7 +118,7 @@ interface.rst.
      - serious
      - The size map has its own stage (M), and responses come five cycles
        after acceptance, within the required five.
-     - placed timing at ss_100C_1v60
+     - placed timing at ss_100C_1v60 (run R03)
    * - R13
      - ``signoff`` reports cells and macros over the core (about 75%), while
        the plan meant cells over the placeable area.
@@ -135,7 +135,7 @@ interface.rst.
      - The painter writes whole words, and the sweeper forwards the whole
        written word, with match and bit chosen in S3. The testbench's SRAM
        models return the inverted word on that collision.
-     - review_sweep, Murphi model 2 (bitmap-check pipeline)
+     - revoke, Murphi model 2 (bitmap-check pipeline)
    * - S2
      - A core reset freed the whole heap while tagged capabilities into it
        remained in memory.
@@ -143,7 +143,7 @@ interface.rst.
      - Initialisation after reset sets every bitmap bit, runs a full sweep,
        waits for every clear and clears every bit, all before
        ``alloc_req_ready`` rises.
-     - resets
+     - revoke, sweep_reset
    * - S3
      - A pass could end while tag clears were still queued, so a released
        chunk could be loaded through a stale capability, or a valid new
@@ -151,21 +151,21 @@ interface.rst.
      - serious
      - The epoch becomes even only after every clear of the pass has its B
        response, and B means that the clear has taken effect.
-     - Murphi model 1 (messages), review_sweep
+     - Murphi model 1 (messages), revoke
    * - S4
      - A double free dropped by the painter stayed in the ring and was
        released a second time.
      - serious
      - The painter marks the entry void, and release skips void entries.
-     - hostile, Murphi model 1 (messages)
+     - revoke, Murphi model 1 (messages)
    * - S5
      - The CPU could copy a stale capability behind the sweep position, where
        the running pass no longer looks.
      - serious
-     - The CPU obligations in interface.rst forbid it, and passes start only
+     - The CPU obligations in the interface description forbid it, and passes start only
        when software sets ``CTRL.AUTO_SWEEP`` or writes
        ``COMMAND.START_PASS``.
-     - review_sweep
+     - Murphi model 1 (messages); no bench case, because the engine cannot see the copy
    * - S6
      - Consecutive searched allocations left no slot for the carve-register
        push.
@@ -173,11 +173,11 @@ interface.rst.
      - The push reuses the descriptor that the same allocation popped and
        writes it in the free descriptor-port cycle between reads. The carve
        register keeps the larger of the two remainders.
-     - review, workload
+     - alloc, workload
    * - L1
      - The south centre gap needs about 150 of about 170 usable tracks, and
        the clock insertion estimate is 3.1 to 3.5 ns against the 3.5 ns cap.
      - not shown to fail
      - No change. The first global route and the clock tree run measure
        both.
-     - first global route, clock tree run
+     - first global route and clock tree run (not yet run)

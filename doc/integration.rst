@@ -3,7 +3,7 @@ Bintulu-HAE integration
 
 Bintulu-HAE is one hard block, ``bintulu_hae``, placed between the CPU, the
 tagged-SRAM controller and the APB bus. Its ports and registers are specified
-in interface.rst, and its floorplan, clocking and resets in plan.rst.
+in the interface description, and its floorplan, clocking and resets in the specification.
 
 Parameters
 ----------
@@ -46,7 +46,7 @@ Resets
 ``core_rst_n`` and ``presetn`` are active low and may be asserted
 asynchronously. The block synchronizes their release in its own domains, so
 chip assembly needs no synchronizer. Each must be held for the minimum length
-given in plan.rst, Resets and initialisation, with both clocks running.
+given in the specification, Resets and initialisation, with both clocks running.
 
 ``core_rst_n`` is also the reset of the engine's AXI port, so the tagged-SRAM
 controller's port to the engine must be reset with it, as AXI requires of both
@@ -59,7 +59,7 @@ Tag-clear protocol
 ------------------
 
 The tagged-SRAM controller must implement the tag-clear write given in
-interface.rst, Tag-clear writes.
+the interface description, Tag-clear writes.
 
 * For a write with ``AWUSER`` = 1, it compares the stored 64-bit word with the
   strobed lane of the write data and clears the word's tag only if they are
@@ -79,7 +79,7 @@ time a freed chunk spends in quarantine.
 CPU obligations
 ---------------
 
-The software that frees memory must keep the CPU obligations in interface.rst.
+The software that frees memory must keep the CPU obligations in the interface description.
 In short, it frees each allocation exactly once, copies no capability to freed memory
 during a pass, discards freed capabilities held in registers before a pass, and
 enables passes only once it keeps these rules.

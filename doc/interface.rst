@@ -4,7 +4,7 @@ Bintulu-HAE interface
 The engine is seen through four groups of ports: the allocation port from the
 CPU, a 128-bit AXI4 manager to the tagged-SRAM controller, an APB register port
 and the scan ports. Heap, granules, size classes and the allocation rules are
-defined in plan.rst, and this document refers to them by name.
+defined in the specification, and this document refers to them by name.
 
 Ports
 -----
@@ -327,7 +327,7 @@ heap when the base is below ``HEAP_BASE`` or at or above ``HEAP_BASE`` +
    * - ALLOC
      - NOMEM
      - neither the carve register nor any bin from ``class_up(n)`` upward can
-       give ``n = ceil(size / 8)`` granules (plan.rst, Allocation state and
+       give ``n = ceil(size / 8)`` granules (the specification, Allocation state and
        semantics)
    * - ALLOC
      - OK
@@ -385,7 +385,7 @@ Each beat holds two 64-bit capabilities:
      - ``m_axi_ruser[1]``
 
 The engine stalls the read stream for one cycle on each bitmap bank conflict
-(plan.rst, Bank conflicts).
+(the specification, Bank conflicts).
 
 Tag-clear writes
 ~~~~~~~~~~~~~~~~
@@ -423,7 +423,7 @@ Responses and absent signals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An ``RRESP`` or ``BRESP`` other than OKAY raises the ``AXI_ERROR`` event. The pass
-still ends, but it does not allow any release (plan.rst, Epochs and release).
+still ends, but it does not allow any release (the specification, Epochs and release).
 
 The AXI4 signals ID, LOCK, CACHE, PROT, QOS and REGION are absent on every
 channel, and so are ``ARUSER``, ``WUSER`` and ``BUSER``. The interconnect ties
@@ -571,7 +571,7 @@ Resets at the ports
 -------------------
 
 The reset lengths and what each reset does inside the engine are given in
-plan.rst, Resets and initialisation. At the ports:
+the specification, Resets and initialisation. At the ports:
 
 * While the core domain is in reset, ``alloc_req_ready``,
   ``alloc_rsp_valid`` and every AXI valid and ready output are low. Responses
@@ -607,7 +607,7 @@ address or resource.
        inserted
      - The allocation carves from the larger of the carve register and the
        new remainder if it fits. Otherwise it searches the bins. The result
-       is exactly that of the sequential rules in plan.rst.
+       is exactly that of the sequential rules in the specification.
    * - an allocation against a release push of the same class
      - The release push waits for the allocation. Whether a later allocation
        finds the released chunk depends on when the push happens. The order is

@@ -99,7 +99,7 @@ ERROR, RETRY or NOMEM), the request's kind and, for a granted allocation, bits
 31:3 of the base address. An allocation of ``size`` bytes is granted exactly
 ``n = ceil(size / 8)`` granules, and the engine does not round further. The
 field positions, the status conditions and the handshake are given in
-interface.rst.
+the interface description.
 
 Size classes
 ~~~~~~~~~~~~
@@ -459,7 +459,7 @@ A pass starts when the sweeper is idle and either of these holds:
 A ``START_PASS`` during a pass is ignored. Apart from the initialisation pass
 after reset, passes therefore run only when software enables them or asks for
 one. Software sets ``AUTO_SWEEP`` or writes ``START_PASS`` only once it keeps
-the CPU obligations in interface.rst.
+the CPU obligations in the interface description.
 
 Release takes entries at the head while the head differs from the release
 limit. A void entry is skipped. For any other entry the painter clears the
@@ -545,7 +545,7 @@ writes the data. A capability that the CPU stores between the sweep read and the
 clear keeps its tag. Clears use the AW, W and B channels only and never take a
 read slot. At most 8 clears are outstanding. The B response means that the
 clear, or the decision not to clear, has taken effect. Signal values are in
-interface.rst.
+the interface description.
 
 A pass ends when all 16,384 beats are checked, the tag-clear queue is empty and
 every clear has its B response. Only then does the epoch become even, so no
@@ -618,7 +618,7 @@ the acknowledge. ``apb_pready`` stays low until the core side has answered, so
 every access takes several pclk cycles. The crossings are bounded by
 ``set_max_delay -ignore_clock_latency`` at 10 ns. Counters and the epoch are
 captured in the core domain when the access is performed there. The register
-map, fields, reset values and PSLVERR rules are in interface.rst.
+map, fields, reset values and PSLVERR rules are in the interface description.
 
 Resets and initialisation
 -------------------------
@@ -871,7 +871,7 @@ Timing budget at 12.5 ns
    * - port to or from its register
      - 12.5 ns less the external delay
      - no logic between a pin and its register (external delays in
-       integration.rst)
+       the integration notes)
    * - APB crossing
      - 10 ns max delay
      - request, acknowledge and the address and data they qualify
