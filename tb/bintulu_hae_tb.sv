@@ -1034,26 +1034,93 @@ module bintulu_hae_tb;
     if (!value[STATUS_READY]) fail("STATUS.READY low");
   endtask
 
+  // Descriptors seen in the last BIN_INFO sweep, by chunk base, while no release has happened since.
+  int  bin_descriptor[int];
+  int  bin_length[int];
+  int  bin_released;
+  bit  bin_known;
+
+  // Every binned chunk holds its own descriptor, and keeps it until it is popped.
+  function automatic void note_descriptor(int size_class, string end_name, chunk_t chunk, int descriptor,
+                                          ref int owner[int], ref int next[int], input bit carry);
+    if (owner.exists(descriptor) && owner[descriptor] != chunk.base) begin
+      fail($sformatf("BIN_INFO %s of class %0d: descriptor %0d holds chunks at %0d and %0d", end_name, size_class,
+                     descriptor, owner[descriptor], chunk.base));
+    end
+    owner[descriptor] = chunk.base;
+    next[chunk.base]  = descriptor;
+    if (carry && bin_descriptor.exists(chunk.base) && bin_length[chunk.base] == chunk.length &&
+        bin_descriptor[chunk.base] != descriptor) begin
+      fail($sformatf("BIN_INFO %s of class %0d: chunk (%0d, %0d) moved from descriptor %0d to %0d", end_name, size_class,
+                     chunk.base, chunk.length, bin_descriptor[chunk.base], descriptor));
+    end
+  endfunction
+
   task automatic do_check_bins();
-    logic [31:0] value;
+    logic [31:0]   value;
+    hae_heap_state state;
+    bit            exact;
+    bit            carry;
+    int            count;
+    int            head;
+    int            tail;
+    int            owner[int];
+    int            next[int];
+    int            binned[int];
     if (!model.tracking) return;
+    state = model.candidates[0];
+    exact = model.candidates.size() == 1;
+    carry = exact && bin_known && state.released == bin_released;
     for (int c = 0; c < class_count + 2; c++) begin
       do_reg_write(REG_BIN_SELECT, 32'(c));
       do_reg_read(REG_BIN_INFO, value);
+      count = int'(value[9:0]);
+      head  = int'(value[18:10]);
+      tail  = int'(value[27:19]);
       if (c >= class_count) begin
         if (value != 32'd0) fail($sformatf("BIN_INFO of class %0d reads %h", c, value));
-      end else if (int'(value[9:0]) != model.bin_count(c)) begin
-        fail($sformatf("BIN_INFO count of class %0d is %0d, model %0d", c, value[9:0], model.bin_count(c)));
-      end else if (model.bin_count(c) == 0 && value != 32'd0) begin
-        fail($sformatf("BIN_INFO of empty class %0d reads %h", c, value));
+      end else if (count != model.bin_count(c)) begin
+        fail($sformatf("BIN_INFO count of class %0d is %0d, model %0d", c, count, model.bin_count(c)));
+      end else if (count == 0) begin
+        if (value != 32'd0) fail($sformatf("BIN_INFO of empty class %0d reads %h", c, value));
+      end else if (exact) begin
+        if (count == 1 && head != tail) fail($sformatf("BIN_INFO of class %0d: one chunk, head %0d, tail %0d", c, head, tail));
+        if (count >= 2 && head == tail) fail($sformatf("BIN_INFO of class %0d: %0d chunks, head and tail %0d", c, count, head));
+        note_descriptor(c, "head", state.class_lists[c][0], head, owner, next, carry);
+        if (count >= 2) note_descriptor(c, "tail", state.class_lists[c][count - 1], tail, owner, next, carry);
       end
     end
+    if (!exact) begin
+      bin_known = 0;
+      return;
+    end
+
+    // Chunks inside a list are not visible, so their descriptors are carried to the next sweep.
+    for (int c = 0; c < class_count; c++) begin
+      foreach (state.class_lists[c][i]) binned[state.class_lists[c][i].base] = state.class_lists[c][i].length;
+    end
+    if (carry) begin
+      foreach (bin_descriptor[base]) begin
+        if (!next.exists(base) && binned.exists(base) && binned[base] == bin_length[base]) begin
+          if (owner.exists(bin_descriptor[base])) begin
+            fail($sformatf("BIN_INFO: descriptor %0d of the binned chunk at %0d is shown for the chunk at %0d",
+                           bin_descriptor[base], base, owner[bin_descriptor[base]]));
+          end
+          next[base] = bin_descriptor[base];
+        end
+      end
+    end
+    bin_descriptor = next;
+    bin_length     = binned;
+    bin_released   = state.released;
+    bin_known      = 1;
   endtask
 
   // RESETS
   function automatic void forget_core_state();
     engine_ready   = 0;
     init_pass_done = 0;
+    bin_known      = 0;
     foreach (bench.inflight[i]) bench.requests[bench.inflight[i]].lost = 1;
     bench.inflight       = {};
     deferred       = {};
@@ -1307,6 +1374,7 @@ module bintulu_hae_tb;
     pass_serial   = 0;
     normal_passes = 0;
     init_pass_done = 0;
+    bin_known     = 0;
     events_seen   = 4'd0;
     events_maybe  = 4'd0;
     injected_read_errors  = 0;

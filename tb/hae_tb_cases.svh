@@ -389,6 +389,7 @@
     check_counters();
     void'(send_free(0, GRANULE_COUNT));
     controlled_pass();
+    check_bins();
     send_list('{28673, 28672, 4095, 1});
     wait_all();
     check_counters();
@@ -415,6 +416,9 @@
     int k;
     int pairs;
     int beat;
+    int low;
+    int middle;
+    int high;
     int word;
     int ids[$];
     int a_id[$];
@@ -578,6 +582,28 @@
     settle_releases();
     expect_reg(REG_RING_COUNT, 32'h3FF, 32'd1, "RING_COUNT after a pass with a write error");
     check_events();
+
+    // BASES AT THE EDGE OF THE CORRECTION
+    // A base one step away from the correction decision decodes 2**(e+9) bytes off, so the
+    // capabilities sit where that shift crosses between a freed chunk and its live neighbours.
+    allocate_and_wait(1024, low);
+    allocate_and_wait(1024, middle);
+    allocate_and_wait(1024, high);
+    word = 26000;
+    for (int e = 0; e < 5; e++) begin
+      for (int place = 0; place < 4; place++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          case (place)
+            0: plant_edge(word + lane, middle + 1024 - (64 << e), e, 1);
+            1: plant_edge(word + lane, low + 1024 - (64 << e), e, 1);
+            2: plant_edge(word + lane, middle, e, 0);
+            default: plant_edge(word + lane, high, e, 0);
+          endcase
+        end
+        word += 2;
+      end
+    end
+    free_chunk_at(middle, 1024);
     controlled_pass();
     expect_reg(REG_RING_COUNT, 32'h3FF, 32'd0, "RING_COUNT after a clean pass");
     check_events();
@@ -589,6 +615,34 @@
     fresh_heap();
     if (!u_memory.tag[7] || !u_memory.tag[8]) fail("initialisation cleared a capability outside the heap");
   endtask
+
+  // Plants a capability whose base lies in the 2**(e+6) granules from first on, with (base >> e) odd.
+  // With wrap set the address is 511 steps of 2**e above the base, so the middle bits are one below
+  // B and the decode corrects the top bits; without it the middle bits equal B.
+  function automatic void plant_edge(int word, int first, int e, bit wrap);
+    planted_t    entry;
+    int          granule;
+    logic [31:0] base;
+    logic [31:0] offset;
+    granule = first + random_range(0, (64 << e) - 1);
+    if (e >= 3) begin
+      granule = (granule & ~((1 << (e - 2)) - 1)) | (1 << (e - 3));
+      if (granule < first) granule += 1 << (e - 2);
+    end
+    base = granule_address(granule);
+    if (e < 3) base = base + 32'((1 << e) + (random_range(0, (4 >> e) - 1) << (e + 1)));
+    offset = 32'(random_range(0, (1 << e) - 1));
+    if (wrap) offset = offset + (32'd511 << e);
+    entry.word    = word;
+    entry.value   = capability_encode(base, e, offset, next_random());
+    entry.stored  = cycle;
+    entry.granule = granule_of(base);
+    if (capability_base(entry.value) != base || base[e] != 1'b1 || entry.granule != granule) begin
+      fail($sformatf("edge capability for %h decodes to %h", base, capability_base(entry.value)));
+    end
+    u_memory.store(word, entry.value, 1'b1);
+    planted.push_back(entry);
+  endfunction
 
   function automatic void free_chunk_at(int granule, int length);
     void'(send_free(granule, length));
@@ -909,6 +963,149 @@
     check_counters();
     check_bins();
     check_events();
+
+    run_bin_classes();
+  endtask
+
+  // EVERY CLASS THROUGH THE BINS
+  // Sends the searched requests as one back-to-back batch and checks each grant against the
+  // chunk that the model hands out, which is the head of the lowest class that fits.
+  task automatic pop_classes(int granules[$]);
+    hae_heap_state trial;
+    int            ids[$];
+    int            want_status[$];
+    int            want_base[$];
+    int            status;
+    int            base;
+    if (model.candidates.size() != 1) fail("bin scenario started with an uncertain model");
+    trial = model.candidates[0].clone();
+    foreach (granules[i]) begin
+      trial.peek_alloc(granules[i], status, base);
+      want_status.push_back(status);
+      want_base.push_back(base);
+      trial.apply_alloc(granules[i]);
+      ids.push_back(send_alloc_granules(granules[i]));
+    end
+    wait_all();
+    foreach (ids[i]) begin
+      if (bench.requests[ids[i]].status != want_status[i] ||
+          (want_status[i] == STATUS_OK && bench.requests[ids[i]].granule != want_base[i])) begin
+        fail($sformatf("bin pop of %0d granules: %s granule %0d, expected %s granule %0d", granules[i],
+                       status_name(bench.requests[ids[i]].status), bench.requests[ids[i]].granule,
+                       status_name(want_status[i]), want_base[i]));
+      end
+    end
+  endtask
+
+  // Carves the chunks from a fresh heap, hands out the carve register down to carve_left granules,
+  // frees the chunks in the given order and releases them with one pass.
+  task automatic bin_chunks(int lengths[$], int carve_left, output int bases[$]);
+    int ids[$];
+    fresh_heap();
+    foreach (lengths[i]) ids.push_back(send_alloc_granules(lengths[i]));
+    wait_all();
+    if (model.candidates[0].carve_length > carve_left) begin
+      void'(send_alloc_granules(model.candidates[0].carve_length - carve_left));
+    end
+    wait_all();
+    bases = {};
+    foreach (ids[i]) begin
+      if (bench.requests[ids[i]].status != STATUS_OK) fail($sformatf("bin chunk of %0d granules not granted", lengths[i]));
+      bases.push_back(bench.requests[ids[i]].granule);
+    end
+    foreach (lengths[i]) void'(send_free(bases[i], lengths[i]));
+    controlled_pass();
+    check_counters();
+    check_bins();
+  endtask
+
+  task automatic run_bin_classes();
+    int lengths[$];
+    int bases[$];
+    int requests[$];
+    int copies[$];
+    int budget;
+    int spare;
+    int extra;
+
+    // SEVERAL CHUNKS IN EACH LOW CLASS
+    // Low classes get three chunks, the next ones two, then one while the heap lasts. The first
+    // chunk of a class has a random length in its range and the others its minimum length, so
+    // requests of the minimum length pop them exactly, newest first.
+    budget = 0;
+    for (int c = 0; c < class_count; c++) begin
+      if (budget + 3 * class_minimum(c, exponent) <= GRANULE_COUNT * 11 / 20 && (c == 0 || copies[c - 1] == 3)) begin
+        copies.push_back(3);
+      end else if (budget + 2 * class_minimum(c, exponent) <= GRANULE_COUNT * 9 / 10 && copies[c - 1] >= 2) begin
+        copies.push_back(2);
+      end else if (budget + class_minimum(c, exponent) <= GRANULE_COUNT) begin
+        copies.push_back(1);
+      end else begin
+        break;
+      end
+      budget += copies[c] * class_minimum(c, exponent);
+    end
+    spare = GRANULE_COUNT - budget;
+    foreach (copies[c]) begin
+      extra = random_range(0, class_maximum(c) - class_minimum(c, exponent));
+      if (extra > spare) extra = spare;
+      spare -= extra;
+      lengths.push_back(class_minimum(c, exponent) + extra);
+    end
+    for (int c = copies.size() - 1; c >= 0; c--) begin
+      for (int i = 1; i < copies[c]; i++) lengths.push_back(class_minimum(c, exponent));
+    end
+    bin_chunks(lengths, 0, bases);
+
+    // Two pops of one class back to back meet the head update of the first in the second's search.
+    requests = {};
+    for (int c = copies.size() - 1; c >= 0; c--) begin
+      for (int i = 1; i < copies[c]; i++) requests.push_back(class_minimum(c, exponent));
+      if (copies[c] == 1) requests.push_back(class_minimum(c, exponent));
+    end
+    pop_classes(requests);
+    check_bins();
+
+    // Ascending order keeps every split remainder below the next request, so each request pops its own class.
+    requests = {};
+    foreach (copies[c]) if (copies[c] > 1) requests.push_back(class_minimum(c, exponent));
+    pop_classes(requests);
+    check_counters();
+    check_bins();
+
+    // TWO CHUNKS OF 12,288 GRANULES OR MORE
+    // The carve register keeps 2,560 granules. The second request splits the 4,608 chunk and pushes
+    // its remainder, the third splits the 13,312 chunk and pushes the carve register.
+    bin_chunks('{13312, 4608, 12288}, 2560, bases);
+    pop_classes('{12288});
+    check_bins();
+    pop_classes('{4096, 6144});
+    check_counters();
+    check_bins();
+
+    // CHUNKS OF 14,336 AND 16,384 GRANULES AND THEIR SPLITS
+    // The second request pops the 16,384 chunk and pushes its 6,144 remainder, which equals the carve register.
+    bin_chunks('{2048, 14336, 16384}, 0, bases);
+    pop_classes('{8192, 10240});
+    check_bins();
+    pop_classes('{2048, 6144, 2048, 2048, 1});
+    check_counters();
+    check_bins();
+
+    // REMAINDERS OF 20,480 AND 24,576 GRANULE CHUNKS
+    // A split remainder no larger than the carve register is pushed, a larger one pushes the register.
+    bin_chunks('{22016}, 10752, bases);
+    pop_classes('{11776});
+    check_bins();
+    pop_classes('{10752, 10240});
+    check_counters();
+    check_bins();
+    bin_chunks('{3072, 24576}, 5120, bases);
+    pop_classes('{12288});
+    check_bins();
+    pop_classes('{12288, 5120, 3072});
+    check_counters();
+    check_bins();
   endtask
 
   // RANDOM TRAFFIC WITH STALLS
