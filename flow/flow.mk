@@ -81,7 +81,8 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 place: $(FLOW_BUILD)/place.odb
 
 # CLOCK TREE AND HOLD REPAIR
-CTS_INPUTS := $(FLOW_BUILD)/place.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/cts.tcl
+CTS_INPUTS := $(FLOW_BUILD)/place.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/cts.tcl \
+              flow/scripts/clock_report.tcl
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
@@ -90,7 +91,8 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 cts: $(FLOW_BUILD)/cts.odb
 
 # ROUTING
-ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/route.tcl
+ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
+                flow/scripts/clock_report.tcl
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
@@ -98,10 +100,24 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 
 route: $(FLOW_BUILD)/route.odb
 
-# LAYOUT PICTURE
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui -log $(FLOW_LOGS)/image.log flow/scripts/image.tcl
+# DETAILED ROUTE AND FILL
+DETAIL_ROUTE_INPUTS := $(FLOW_BUILD)/route.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl \
+                       flow/scripts/detail_route.tcl
+$(eval $(call content_stamp,detail_route,$(DETAIL_ROUTE_INPUTS)))
 
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.inputs
+	$(OPENROAD) -log $(FLOW_LOGS)/detail_route.log flow/scripts/detail_route.tcl
+
+detail-route: $(FLOW_BUILD)/detail_route.odb
+
+# STAGE PICTURES
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/scripts/stage_image.tcl
+	FLOW_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui \
+	  -log $(FLOW_LOGS)/$*_image.log flow/scripts/stage_image.tcl
+
+stage-images: $(FLOW_BUILD)/cts.png $(FLOW_BUILD)/route.png
+
+# LAYOUT PICTURE
 flow-image: $(FLOW_BUILD)/place.png
 
 # CHECKS ON THE PLACED DESIGN

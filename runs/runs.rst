@@ -48,6 +48,16 @@ seven macros add 1.617 mm2.
      - not run
      - 292,890
 
+   * - R04
+     - first clock tree, global route
+     - global route, stopped
+     - -3.69 (unrepaired route)
+     - -36.8
+     - -3.46
+     - 21,005
+     - not run
+     - 292,890 plus tree and hold buffers
+
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 
 .. _b01_first_bench: b01_first_bench.rst
@@ -55,4 +65,5 @@ Bench runs on the RTL are recorded in `b01_first_bench`_.
 Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r02_fast_adders.rst <r02_fast_adders.rst>`_,
 `r03_class_count_72.rst <r03_class_count_72.rst>`_,
+`r04_clock_tree_trial.rst <r04_clock_tree_trial.rst>`_,
 `b01_first_bench.rst <b01_first_bench.rst>`_.

@@ -1,4 +1,5 @@
-read_db $::env(FLOW_BUILD)/place.odb
+set stage $::env(FLOW_STAGE)
+read_db $::env(FLOW_BUILD)/$stage.odb
 
 # Without an explicit area the image writer fails on this layout, so the die is given.
 set die [[ord::get_db_block] getDieArea]
@@ -10,4 +11,4 @@ set width 1600
 if {[info exists ::env(IMAGE_WIDTH)]} {
   set width $::env(IMAGE_WIDTH)
 }
-save_image -area $area -width $width [file normalize $::env(FLOW_BUILD)/place.png]
+save_image -area $area -width $width [file normalize $::env(FLOW_BUILD)/$stage.png]

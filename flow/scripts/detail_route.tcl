@@ -1,0 +1,17 @@
+source flow/scripts/load.tcl
+load_stage $flow_build/route.odb {slow fast}
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$signal_top_layer
+read_guides $flow_build/route.guide
+detailed_route -output_drc $flow_build/reports/route_drc.rpt -output_maze $flow_build/reports/route_maze.log \
+  -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+check_antennas -report_file $flow_build/reports/antenna.rpt
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+write_stage detail_route

@@ -21,8 +21,9 @@ seven of the kit's SRAM macros), at 80 MHz on `core_clk`, to be taken to
 The design is **not signed off**. The RTL, testbench, reference model, Murphi
 models, constraints and the flow through detailed placement are in place, and
 the placed design at 12.5 ns meets setup at the slow corner with ideal clocks.
-Clock tree, routing, GDS, the whole `signoff` run, the 83 MHz ECO and the
-hand-off views are still to be done. The floorplan misses its 46% utilization
+A first clock tree is built but misses the 3.5 ns insertion cap, and global
+routing overflows (run R04). Detailed routing, GDS, the whole `signoff` run,
+the 83 MHz ECO and the hand-off views are still to be done. The floorplan misses its 46% utilization
 target (below). Figures come from commit 5bae5fc (runs R03 and the bench and
 mutation runs on that commit), except where a row names another run.
 
@@ -30,9 +31,9 @@ mutation runs on that commit), except where a row names another run.
 |---|---|---|---|---|
 | core_clk setup at ss_100C_1v60 with OCV | 12.5 ns, slack >= 0 | +1.88 ns placed, ideal clocks | R03 | open: not routed |
 | core_clk after ECO | 12.048 ns | not run | | open |
-| hold at ss and ff | slack >= 0 | not run | | open |
+| hold at ss and ff | slack >= 0 | +0.05 ns after the tree, before routing | R04 | open: not routed |
 | uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | accepted by `signoff --early` | R03 | met in the SDC |
-| core_clk insertion delay | at most 3.5 ns | 4.76 ns at the SRAM clock pins in a first clock-tree trial | R02 | open |
+| core_clk insertion delay | at most 3.5 ns | 3.81 ns mean at the registers, 4.15 to 4.79 ns at the SRAM clock pins | R04 | open |
 | outline | rectangle at 1.6:1 | 2,119.2 x 1,324.5 um, 1.600:1 | R03 | met |
 | starting utilization (cells and taps over the placeable core) | 46% | 28.2% (69.8% with macros, `signoff`'s figure) | R03 | open, listed in signoff/pending |
 | pin sides | alloc west, AXI east, APB and scan south | as required | R03 | met |
@@ -41,7 +42,7 @@ mutation runs on that commit), except where a row names another run.
 | size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 29,922 logic cells at CLASS_COUNT 72 | R03 | estimate below plan |
 | allocation rate | op_interval_cycles at most 2.0 | 2.000 | bench, workload | met |
 | sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts) | bench, workload | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all 7 runs pass; coverage and mutants pass | bench | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all 7 runs pass; 99.4% of lines, 98.4% of branches; 30 of 30 and 20 of 20 mutants caught (commit ca2748b) | bench | met |
 | protocol models | no error | both pass, each protection shown needed | make model | met |
 
 The utilization miss has one cause. The two macro rows need a core about 2.1 mm
@@ -64,6 +65,7 @@ needs rumur (`model/install.sh` installs it from Debian's packages).
 | `make ci` | the test command: synthesis, floorplan and global placement, `signoff` lock, design, bench and mutants, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make function` | `signoff` lock, design, bench and mutants on the RTL |
 | `make place` | synthesis through detailed placement in build/flow |
+| `make cts`, `make route` | clock tree and global route (work in progress, run R04) |
 | `make model` | the two Murphi models (outside CI, about two minutes) |
 
 `.ci/run` runs `make ci`. Open items stand in `signoff/pending`.
