@@ -82,7 +82,7 @@ proc repair_routed_antennas {drc_report iterations} {
     return
   }
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   }
 }

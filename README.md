@@ -126,9 +126,9 @@ needs rumur (`model/install.sh` installs it from Debian's packages).
 | `make model` | the two Murphi models (outside CI, about two minutes) |
 
 `.ci/run` runs `make ci`. Open items stand in `signoff/pending`.
-`DETAIL_ROUTE_ITERATIONS` (default 64) is the index of the last detailed-routing
-iteration (so 4 gives five, 0 to 4) and cuts the route short for a quick
-pass; `ECO_ROUTE_ITERATIONS` (default the same) does so for `make eco`.
+`DETAIL_ROUTE_ITERATIONS` (default 11, twelve iterations) is the index of the last
+detailed-routing iteration (so 4 gives five, 0 to 4); the route does not converge
+yet, and 64 lets the router go on until it does or gives up; `ECO_ROUTE_ITERATIONS` (default the same) does so for `make eco`.
 
 ## Layout of the repository
 
