@@ -135,9 +135,10 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.inputs
 detail-route: $(FLOW_BUILD)/detail_route.odb
 
 # ROUTED REPAIR
-# Electrical, setup and hold repair on extracted parasitics, and an incremental route. Not yet on the
-# way to the final database: in R08 its detailed route stopped with DRT-1010 (non-orthogonal wires
-# on 78 nets after the repair's legalisation), so `make eco` runs it alone.
+# Extraction and timing of the routed database in a session of its own (extract.tcl), electrical,
+# setup and hold repair on that SPEF with an incremental route (eco.tcl), then extraction and timing
+# of the repaired database. Not yet on the way to the final database: in R08, when it still extracted
+# in the repair session, its detailed route stopped with DRT-1010, and it has not run to its end since.
 # ECO_ROUTE_ITERATIONS (default DETAIL_ROUTE_ITERATIONS) is the last iteration of its detailed route.
 ECO_ROUTE_ITERATIONS ?= $(DETAIL_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
@@ -148,11 +149,15 @@ $(FLOW_BUILD)/eco.setting: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 ECO_INPUTS := $(FLOW_BUILD)/detail_route.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl \
-              flow/scripts/eco.tcl $(FLOW_BUILD)/eco.setting
+              flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_BUILD)/eco.setting
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	EXTRACT_STAGE=detail_route EXTRACT_NAME=eco_before \
+	  $(OPENROAD) -log $(FLOW_LOGS)/eco_before.log flow/scripts/extract.tcl
 	$(OPENROAD) -log $(FLOW_LOGS)/eco.log flow/scripts/eco.tcl
+	EXTRACT_STAGE=eco EXTRACT_NAME=eco_after \
+	  $(OPENROAD) -log $(FLOW_LOGS)/eco_after.log flow/scripts/extract.tcl
 
 eco: $(FLOW_BUILD)/eco.odb
 

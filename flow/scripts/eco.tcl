@@ -7,10 +7,11 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_
 set block [ord::get_db_block]
 
 # ROUTED REPAIR
-# Electrical, setup and hold repair on parasitics extracted from the routed database, at the slow,
-# typical and fast corners, then an incremental route of the nets that changed. Only new and resized
-# cells move in legalization. The route's own report and the antenna check come after it, and the
-# stage writes its figures before and after to reports/eco.txt.
+# Electrical, setup and hold repair at the slow, typical and fast corners on the parasitics that
+# extract.tcl wrote from the routed database in a session of its own (build/flow/eco_before.spef),
+# then an incremental route of the nets that changed. Only new and resized cells move in
+# legalization. The route's own report and the antenna check come after it; the figures before and
+# after the repair are in reports/eco_before.txt and reports/eco_after.txt (extract.tcl).
 # ECO_ROUTE_ITERATIONS, like DETAIL_ROUTE_ITERATIONS (its default), is the last iteration's index.
 set iterations 64
 if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)]} {
@@ -25,35 +26,9 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 set report_file $flow_build/reports/eco.txt
-set report [open $report_file w]
-close $report
-
-define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-  global flow_build platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_build/$name.spef
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner $flow_build/$name.spef
-  }
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $flow_build/eco_before.spef
 }
-proc report_stage {title} {
-  global report_file
-  set report [open $report_file a]
-  puts $report "== $title"
-  close $report
-  foreach corner {slow typ fast} {
-    report_checks -corner $corner -path_delay max -format end -group_path_count 1 >> $report_file
-    report_checks -corner $corner -path_delay min -format end -group_path_count 1 >> $report_file
-  }
-  report_worst_slack -max >> $report_file
-  report_worst_slack -min >> $report_file
-  report_tns >> $report_file
-  report_check_types -max_slew -max_capacitance -violators >> $report_file
-}
-
-extract_routed eco_before
-report_stage "routed database, before repair"
 
 # Cells, their places and the nets on their pins before repair, to find what the repair added,
 # resized, moved or reconnected (pin swaps keep master and place but exchange nets)
@@ -120,7 +95,7 @@ foreach net [dict values $changed_nets] {
   }
 }
 global_route -end_incremental -allow_congestion
-set report [open $report_file a]
+set report [open $report_file w]
 puts $report "repair: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets rerouted"
 close $report
 puts "Routed repair: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets rerouted"
@@ -134,8 +109,5 @@ check_antennas -report_file $flow_build/reports/eco_antenna.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
-
-extract_routed eco_after
-report_stage "after repair and incremental route"
 
 write_stage eco
