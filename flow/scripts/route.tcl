@@ -46,6 +46,10 @@ report_checks -path_delay min -fields {fanout cap slew} -digits 3 >> $report_fil
 # band's residual overflow: without it the first reroute (1,738 diodes and 384 jumpers on 3,373
 # nets) had not ended after 25 minutes at 598 overflows; with it five rounds took 186 s on
 # 3 threads and left 6 of 980 violations (R08).
+# The diodes are legalised with the tie cells' padding: without it, R09's route stage left 36 cells
+# abutting a conb_1 (check_placement with the padding set; the tree's database had none). With it,
+# none, and the same overflow, wire length and antenna count (trial t8 on R09's tree database).
+set_cell_padding
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 write_guides $flow_build/route.guide
