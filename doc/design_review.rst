@@ -185,4 +185,6 @@ the interface description.
        R07: latest sink 3.17 ns placed, and the own insertion check on the
        extracted parasitics of R07 (record of run R07); R08, with the taller
        band: 3.390 ns mean and 4.214 ns latest at ss, routed (record of run
-       R08)
+       R08); R09, at placement density 0.45: 3.260 ns mean and 3.859 ns
+       latest, 1,589 of 5,879 sinks over 3.5 ns (record of run R09), so the
+       cap is still missed at the bin table's farthest registers

@@ -807,8 +807,9 @@ overflows at bands of 462, 522 and 601 um; at 522 um with those buffers kept,
 
 * die 2,344.8 x 1,465.5 um (3,436,304 um2, 1.600:1), core 2,324.4 x 1,444.3 um
   from (10.12, 10.88) um, band 522.2 um;
-* 20.8% planned utilization at the floorplan, further from the 46% target,
-  which stays open.
+* 22.8% planned utilization at the floorplan (325,251 um2 of cells with scan
+  and taps over 1,426,170 um2 of rows, floorplan report of R08 and R09),
+  further from the 46% target, which stays open.
 
 RTL freeze
 ~~~~~~~~~~
@@ -918,7 +919,8 @@ mean register arrival of 2.8 ns and at most 3.3 ns (run R05), and 2.79 ns and
 3.17 ns at 72 classes (run R07). The routed figure is measured by the
 project's own insertion check: 3.69 ns mean and 4.51 ns latest in R07, whose
 route detours around the congested bin table, and 3.39 ns mean and 4.21 ns
-latest in R08, with the taller band (placed: 2.94 ns mean).
+latest in R08, with the taller band (placed: 2.94 ns mean), and 3.26 ns mean
+and 3.86 ns latest in R09, at placement density 0.45 (placed: 2.98 ns mean).
 
 Timing budget at 12.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~

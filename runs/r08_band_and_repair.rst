@@ -93,6 +93,9 @@ Flow
    * - floorplan
      - die 2,344.8 x 1,465.5 um, band 522.2 um; 299,295 um2 of cells after scan
        replacement, 20.8% planned utilization
+       (correction, from R09: this run's floorplan report reads 325,251 um2
+       with taps and 22.81% of the placeable rows; the two figures here do not
+       come from it)
    * - placement
      - timing-driven at 0.62, buffers of the timing-driven passes kept; setup
        +0.07 ns with ideal clocks

@@ -101,6 +101,15 @@ default.
      - 598
      - 53,176 router violations, 8,027 shorts, about 7,970 DRC errors
      - 438,950
+   * - R09
+     - global placement density 0.45 (from 0.62); twelve detailed-route iterations; one uninterrupted ``make signoff`` at e6748e5 from an empty build folder
+     - GDS and sign-off, SIGNOFF OPEN (routing, antenna, drc, lvs, slack, clocks, electrical)
+     - -0.885 (extracted, ss)
+     - -3.29
+     - -0.179 (tt)
+     - 0
+     - 2,789 router violations, 660 shorts, 488 DRC errors
+     - 450,866
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 
@@ -114,4 +123,5 @@ Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r06_first_full_pass.rst <r06_first_full_pass.rst>`_,
 `r07_signoff_72_classes.rst <r07_signoff_72_classes.rst>`_,
 `r08_band_and_repair.rst <r08_band_and_repair.rst>`_,
+`r09_density_045.rst <r09_density_045.rst>`_,
 `b01_first_bench.rst <b01_first_bench.rst>`_.
