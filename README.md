@@ -14,70 +14,70 @@ seven of the kit's SRAM macros), at 80 MHz on `core_clk`, to be taken to
 [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed design, run R08](runs/images/r08_route.png)
+![Routed design, run R09](runs/images/r09_route.png)
 
 ## Status
 
 The design is **not signed off**. RTL is frozen at commit 353276f (see below).
-Run R08 is a whole `make signoff` from an empty build folder, at commit
-4a28039 for its last stages (record of run R08): synthesis at 72 size classes,
-a floorplan whose band between the macro rows is 522 um, placement, the
-hand-built clock tree, global routing with antenna repair, detailed routing
-cut to six iterations, GDS, one `signoff` run in both modes and every corner,
-and the project's own scripts. That run ended SIGNOFF FAIL on one check only:
-the pending row for the clock-arrival goal covered nothing, since the goal is
-now met (mean register arrival 3.39 ns at ss against 3.5 ns). The row is
-removed, and a second `signoff` run of the whole configuration on the same
-databases, with the pending rows restated from R08, ends SIGNOFF OPEN (record
-of run R08). Routing, antenna, DRC, LVS, slack, clocks and electrical are open, each
-with its row in signoff/pending. Figures come from R08 unless a row names
-another source.
+Run R09 is one uninterrupted `make signoff RECORD=1` at commit e6748e5 from an
+empty build folder (record of run R09): synthesis at 72 size classes, the
+floorplan with its 522 um band, global placement at density 0.45, the
+hand-built clock tree, global routing with antenna repair, twelve iterations of
+detailed routing, GDS, one `signoff` run in both modes and every corner, and
+the project's own scripts. It ended **SIGNOFF OPEN**: 21 checks pass, and
+routing, antenna, DRC, LVS, slack, clocks and electrical are open, each with
+its row in signoff/pending. The rows were restated from R09 after the run
+under the same keys. Figures come from R09 unless a row names another source.
 
-Routing is still the open item that decides the rest, but it is now local. The
-band between the macro rows is held to at least 520 um (the die grew to
-2,344.8 x 1,465.5 um at 1.6:1), which took global-route overflow from 20,133
-(R07) to 598, and detailed-route violations after the last iteration from
-160,698 to 53,176. What is left sits in one square of about 400 um under the
-descriptor macros, where the bin table's cells pack at the placer's density of
-0.62 while the band as a whole is at about 21%. The routed-repair stage
-(`make eco`) is written and ran once on R08's routed database, where its own
-detailed route stopped on wire segments that are not orthogonal (DRT-1010, 78
-nets); so the final database comes from the detailed route, unrepaired.
+The detailed route is the open item that decides most of the rest, and it now
+nearly converges. Global placement at density 0.45 in place of 0.62 spread the
+bin table's clump (largest 50 um window 0.57 in place of 0.73), which took
+global-route overflow from 598 to 0 and left 2,789 router violations after
+twelve iterations (R08: 53,176 after six), still falling when the run's limit
+stopped it. What is left lies in the clump under the descriptor macros. The
+routed-repair stage (`make eco`) now extracts in sessions of its own, which
+removed the DRT-1010 stop of R08; it is not yet on the way to the final
+database, so the final database is unrepaired.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup at ss_100C_1v60 with OCV | 12.5 ns, slack >= 0 | -4.449 ns extracted on 59 endpoints (bin_select to the bin table's info_head through the clump); -2.03 ns at global route; +0.24 ns after the tree on placement parasitics | R08 | open |
+| core_clk setup at ss_100C_1v60 with OCV | 12.5 ns, slack >= 0 | -0.885 ns extracted on 8 endpoints (TNS -3.29 ns; push_length to DESC_HI din0, 2.03 ns of it in one buf_2 driving 417 fF); -0.81 ns at global route; -0.69 ns in the routed-repair stage's own extraction | R09 | open |
 | core_clk after ECO | 12.048 ns | not run | | open |
-| hold at ss, tt and ff | slack >= 0 | -0.610 ns at ss, -0.453 ns at tt, -0.315 ns at ff, on u_painter.bitmap_row to read_row1 | R08 | open |
-| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | `signoff` sdc check passes | R08 | met |
-| core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 4.214 ns, mean 3.390 ns, 2,025 of 5,879 over (own check); `signoff`'s goal on the mean register arrival is met | R08 | open |
-| clock slew, port skew | 150 ps at tt; 500 ps with macros | 259.2 ps at tt on 1 of 5,920 pins; 0.861 ns at ss (reset synchronizer early, 85 of 536 port registers over) | R08 | open |
-| outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1, band 522.2 um | R08 | met |
-| starting utilization (cells and taps over the placeable core) | 46% | 20.8% planned at the floorplan, 26.75% on the final database | R08 | open, listed in signoff/pending |
-| pin sides, macro rows and orientation | alloc west, AXI east, APB and scan south; R0 | as required on the final database | R08 | met |
-| signal layers | met1 to met4 | met1 to met4 | R08 | met |
-| routing and antennas | no violation | 53,176 router violations after six iterations; `signoff`: 8,027 shorts, 9,481 spacing items; 147 antenna nets (R07: 815) | R08 | open |
-| DRC and LVS | clean | about 7,970 DRC errors from the unfinished route (m1.2 4,650, m2.2 2,146); LVS: 308 shorts and one wire touching a macro's inner met2 (R07: 423 and 44,610) | R08 | open |
-| static IR drop | at most 3% a rail, 5 mW a macro | `signoff` ir passes | R08 | met |
-| equivalence, comparison with the RTL, structure, crossings, gate-level bench | pass | all pass | R08 | met |
-| size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 34,825 cells at CLASS_COUNT 72 (33,239 logic, 1,584 buffers) | R08 | met as an estimate |
-| allocation rate | op_interval_cycles at most 2.0 | 2.000 | R08 bench | met |
-| sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts) | R08 bench | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; coverage and mutants pass | R08 | met |
-| scan shift, four-state | every chain flushes; no unknown control output | 8 chains flushed on the final netlist; none unknown | R08 | met |
+| hold at ss, tt and ff | slack >= 0 | -0.124 ns at ss, -0.179 ns at tt, -0.132 ns at ff, on u_sweeper.s2_granule[14] to s3_granule[14], in both modes | R09 | open |
+| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | `signoff` sdc check passes | R09 | met |
+| core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.859 ns, mean 3.260 ns, SRAM clock pins up to 3.332 ns, 1,589 of 5,879 over (own check); `signoff`'s goal on the mean register arrival is met | R09 | open |
+| clock slew, port skew | 150 ps at tt; 500 ps with macros | 247.5 ps at tt on 1 of 5,920 pins; 0.707 ns at ss (reset synchronizer early, 82 of 537 port registers over) | R09 | open |
+| outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1, band 522.2 um | R09 | met |
+| starting utilization (cells and taps over the placeable core) | 46% | 22.8% planned at the floorplan, 27.05% on the final database | R09 | open, listed in signoff/pending |
+| pin sides, macro rows and orientation | alloc west, AXI east, APB and scan south; R0 | as required on the final database | R09 | met |
+| signal layers | met1 to met4 | met1 to met4 | R09 | met |
+| routing and antennas | no violation | no global-route overflow; 2,789 router violations after twelve iterations; `signoff`: 660 shorts, 2,592 checker items (664 of them spacing); 124 antenna nets (R08: 147) | R09 | open |
+| DRC and LVS | clean | 488 DRC errors from the unfinished route (m1.2 364, m2.2 86; R08: about 7,970); LVS: 174 shorts (R08: 308), no wire on a macro's inner layers | R09 | open |
+| static IR drop | at most 3% a rail, 5 mW a macro | `signoff` ir passes | R09 | met |
+| equivalence, comparison with the RTL, structure, crossings, gate-level bench | pass | all pass | R09 | met |
+| size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 34,825 cells at CLASS_COUNT 72 (33,239 logic, 1,584 buffers) | R09 | met as an estimate |
+| allocation rate | op_interval_cycles at most 2.0 | 2.000 | R09 bench | met |
+| sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts) | R09 bench | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; coverage and mutants pass | R09 | met |
+| scan shift, four-state | every chain flushes; no unknown control output | 8 chains flushed on the final netlist; none unknown | R09 | met |
 | protocol models | no error | both pass, each protection shown needed | make model | met |
 
-Not yet done: a detailed route that converges in the bin table's clump (next:
-a lower local density for the bin table alone, since R07 showed that a lower
-density everywhere lengthens the wires as much as it frees tracks), the
-routed-repair stage past DRT-1010, antenna repair after a converged route, and
-the 83 MHz ECO. The hand-off views were built once, from the R06 database, and
-are not rebuilt for R08.
+Not yet done: a detailed route that converges (R09 stopped at its twelve
+iterations with 2,789 violations, still falling; the next run gives the router
+more iterations), the routed-repair stage on the way to the final database (on
+R09's routed database it met hold, but its detailed route ended four
+iterations later with 12,059 violations against the 2,789 it started from, and
+setup fell to -9.30 ns on detoured nets: it needs a converged route and a
+smaller change set; see the record of run R09), antenna repair after a
+converged route, and the
+83 MHz ECO. The hand-off views were built once, from the R06 database, and are
+not rebuilt for R09. The route stage's tie-cell padding fix (commit b122ed2)
+came after R09 and has run only as a trial.
 
 The utilization miss has two causes. The two macro rows need a core about
 2.1 mm wide (the north row alone is 2,049 um of macros), and the band between
 them needs about 520 um for the bin table's wiring, which at 1.6:1 gives a die
-of 2,344.8 x 1,465.5 um, while the logic is about 0.32 mm2 of cells with scan
+of 2,344.8 x 1,465.5 um, while the logic is about 0.33 mm2 of cells with scan
 and taps, not the 0.46 mm2 that the plan estimated. At 46% the die would be
 about 1.97 x 1.23 mm, and neither row fits. Padding the design is not an
 option, so the item stays open.
@@ -120,7 +120,7 @@ needs rumur (`model/install.sh` installs it from Debian's packages).
 | `make ci` | the test command: synthesis, floorplan and global placement, `signoff` lock, design, bench, coverage and mutants, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make function` | `signoff` lock, design, bench, coverage and mutants on the RTL |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage in build/flow, each stage redone only when its inputs' content changes |
-| `make eco` | repair on the extracted routed database and an incremental route, after the detailed route; not yet on the way to the final database (it stopped with DRT-1010 in R08) |
+| `make eco` | extraction of the routed database in a session of its own, repair on those parasitics with an incremental route, then extraction of the result; not yet on the way to the final database (see the record of run R09) |
 | `make signoff` | the flow to GDS, the whole `signoff` run, then tests/own_checks.sh (`RECORD=1` renews runs/signoff.csv) |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF, SDC and a Liberty model a corner in build/handoff, after `make signoff` |
 | `make model` | the two Murphi models (outside CI, about two minutes) |
