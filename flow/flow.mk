@@ -138,7 +138,8 @@ detail-route: $(FLOW_BUILD)/detail_route.odb
 # Extraction and timing of the routed database in a session of its own (extract.tcl), electrical,
 # setup and hold repair on that SPEF with an incremental route (eco.tcl), then extraction and timing
 # of the repaired database. Not yet on the way to the final database: in R08, when it still extracted
-# in the repair session, its detailed route stopped with DRT-1010, and it has not run to its end since.
+# in the repair session, its detailed route stopped with DRT-1010; on R09's routed database (trial
+# e3) it ran through and met hold, but its route over a route that had not converged cost setup.
 # ECO_ROUTE_ITERATIONS (default DETAIL_ROUTE_ITERATIONS) is the last iteration of its detailed route.
 ECO_ROUTE_ITERATIONS ?= $(DETAIL_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS

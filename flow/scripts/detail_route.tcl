@@ -13,13 +13,6 @@ set iterations 64
 if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)]} {
   set iterations $::env(DETAIL_ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $flow_build/reports/route_drc.rpt -droute_end_iter $iterations -verbose 1
-repair_routed_antennas $flow_build/reports/route_drc.rpt $iterations
-check_antennas -report_file $flow_build/reports/antenna.rpt
-
-# FILL
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement
+detail_route_and_fill $flow_build/reports/route_drc.rpt $flow_build/reports/antenna.rpt $iterations
 
 write_stage detail_route

@@ -100,14 +100,7 @@ puts $report "repair: $changed_cells cells new, resized or moved, [dict size $ch
 close $report
 puts "Routed repair: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets rerouted"
 
-# INCREMENTAL DETAILED ROUTE AND ANTENNAS
-detailed_route -output_drc $flow_build/reports/eco_drc.rpt -droute_end_iter $iterations -verbose 1
-repair_routed_antennas $flow_build/reports/eco_drc.rpt $iterations
-check_antennas -report_file $flow_build/reports/eco_antenna.rpt
-
-# FILL
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement
+# INCREMENTAL DETAILED ROUTE, ANTENNAS AND FILL
+detail_route_and_fill $flow_build/reports/eco_drc.rpt $flow_build/reports/eco_antenna.rpt $iterations
 
 write_stage eco

@@ -87,6 +87,17 @@ proc repair_routed_antennas {drc_report iterations} {
   }
 }
 
+# Detailed route, antenna rounds on a converged route, the antenna check, then fill, for the
+# detailed-route stage and the routed repair alike
+proc detail_route_and_fill {drc_report antenna_report iterations} {
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  repair_routed_antennas $drc_report $iterations
+  check_antennas -report_file $antenna_report
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  check_placement
+}
+
 proc write_stage {name} {
   global flow_build
   write_db $flow_build/$name.odb.tmp
