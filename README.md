@@ -63,8 +63,9 @@ database, so the final database is unrepaired.
 | protocol models | no error | both pass, each protection shown needed | make model | met |
 
 Not yet done: a detailed route that converges (R09 stopped at its twelve
-iterations with 2,789 violations, still falling; the next run gives the router
-more iterations), the routed-repair stage on the way to the final database (on
+iterations with 2,789 violations, still falling but slowly, and four more
+iterations in a new session left 2,589; what is left needs the clump's density
+lower still, not only more iterations), the routed-repair stage on the way to the final database (on
 R09's routed database it met hold, but its detailed route ended four
 iterations later with 12,059 violations against the 2,789 it started from, and
 setup fell to -9.30 ns on detoured nets: it needs a converged route and a
