@@ -81,8 +81,8 @@ global placement (density.tcl, a scratch script, not committed). R08 (density
      - taken after the run (commit b122ed2), not yet in a whole run
    * - c1: four more detailed-route iterations (0 to 3) in a new session on
        this run's routed database with its guides, 12 threads, after the run
-     - 2,819, 2,823, 2,822 and 2,589 violations (the run ended at 2,789), about
-       2 minutes each: a new session starts again from the router's first,
+     - 2,819, 2,823, 2,822 and 2,589 violations (the run ended at 2,789), in
+       0.5, 0.5, 0.1 and 3.6 minutes: a new session starts again from the router's first,
        small-window passes, which barely touch what is left in the clump
      - more iterations alone, in a session of their own, are not the way to
        converge; see the README's next steps
