@@ -19,7 +19,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 
 export FLOW_BUILD FLOW_SDC FLOW_THREADS
 
-.PHONY: synth floorplan global-place place cts route detail-route eco final gds flow-image early check-floorplan FORCE
+.PHONY: synth floorplan global-place place cts route detail-route eco layer-rc final gds flow-image early check-floorplan FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
@@ -116,7 +116,7 @@ cts: $(FLOW_BUILD)/cts.odb
 
 # ROUTING
 ROUTE_INPUTS := $(FLOW_BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/route.tcl \
-                flow/scripts/clock_report.tcl
+                flow/scripts/clock_report.tcl flow/layer_rc_slow.tcl flow/layer_rc_fast.tcl
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
@@ -153,8 +153,7 @@ detail-route: $(FLOW_BUILD)/detail_route.odb
 # session of its own (extract.tcl), and its timing (extract_report.tcl); electrical, setup and hold
 # repair on those SPEFs with an incremental route (eco.tcl); then extraction and timing of the
 # repaired database. On R13's routed database the global route's estimate had left 12 slew misses
-# at ss where the kit's max deck found 1,366, and 7 setup endpoints missed by up to 0.383 ns. Not on
-# the way to the final database (see FINAL DATABASE).
+# at ss where the kit's max deck found 1,366, and 7 setup endpoints missed by up to 0.383 ns.
 # ECO_ROUTE_ITERATIONS (default DETAIL_ROUTE_ITERATIONS) is the last iteration of its detailed route.
 ECO_ROUTE_ITERATIONS ?= $(DETAIL_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
@@ -189,11 +188,24 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 
 eco: $(FLOW_BUILD)/eco.odb
 
+# FITTED WIRE PARASITICS
+# flow/layer_rc_slow.tcl and flow/layer_rc_fast.tcl, which the route stage reads, are generated
+# here and committed: per-layer resistance and capacitance fitted to the kit's extraction of the
+# detailed route at ss and ff (eco_before_CORNER.spef). They are inputs of the route stage, so they
+# are made on demand, from the build that is there, and not on the way to the final database.
+layer-rc: $(FLOW_BUILD)/eco.odb
+	$(OPENROAD) -log $(FLOW_LOGS)/routed_def.log flow/scripts/routed_def.tcl
+	for corner in slow fast; do \
+	  $(PYTHON_EXE) flow/scripts/fit_layer_rc.py $(FLOW_BUILD)/detail_route.def \
+	    $(FLOW_BUILD)/eco_before_$$corner.spef $$corner flow/layer_rc_$$corner.tcl \
+	    $(FLOW_BUILD)/reports/layer_rc_$$corner.txt $(PLATFORM_DIR)/setRC.tcl || exit 1; \
+	done
+
 # FINAL DATABASE, DEF, NETLIST AND ABSTRACT
-# Built from the detailed route. The routed repair was on this path in R16, but its detailed route
-# of 1,314 rerouted nets had not converged after 43 iterations (114 violations) when the run was
-# stopped, so until it converges the final database is the detailed route's, whose figures R13 gave.
-FINAL_INPUTS := $(FLOW_BUILD)/detail_route.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/final.tcl
+# Built from the routed repair. In R16 that repair's detailed route of 1,314 rerouted nets had not
+# converged after 43 iterations; since the route stage repairs on wire parasitics fitted to the kit's
+# extraction, the routed repair is left with the few misses that the detailed route adds.
+FINAL_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/final.tcl
 $(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs

@@ -3,6 +3,23 @@ source flow/scripts/load.tcl
 set ::clock_tree_built 1
 load_stage $flow_build/cts.odb {slow fast}
 set_propagated_clock [all_clocks]
+# Wire parasitics of each layer and via fitted to the kit's extraction at that corner (make
+# layer-rc, from R13's routed database). With the platform's values the global route's estimate
+# read net capacitance 0.84 and resistance 0.69 times what the max deck extracts at ss (median),
+# so the repair here met slew and setup on estimates that routing then missed: 1,366 slew misses
+# and -0.383 ns in R13 after +0.19 ns here.
+source flow/layer_rc_slow.tcl
+source flow/layer_rc_fast.tcl
+
+# A full global route of every net. Each repair below is followed by this, not by an incremental
+# route: the incremental route sent the repaired nets round the bin table's congestion (one net from
+# 229 to 3,569 um in a routed-repair trial, R15), and in the margin trials of R15 the slews it left
+# came back at 1.03 ns after a repair that had met them.
+proc route_globally {label} {
+  global flow_build
+  global_route -congestion_report_file $flow_build/reports/congestion_$label.rpt -congestion_iterations 30 \
+    -allow_congestion -verbose
+}
 
 # GLOBAL ROUTE
 # Signals stay on met1 to met4. The adjustments keep a little room on met1 and met2 for pin access.
@@ -15,8 +32,7 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 # A few hundred overflows are left to detailed routing, which clears them faster than more
 # congestion iterations do, so the route is allowed to finish with them and the count is reported.
-global_route -congestion_report_file $flow_build/reports/congestion.rpt -congestion_iterations 30 \
-  -allow_congestion -verbose
+route_globally first
 
 # TIMING AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
@@ -33,24 +49,29 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 3 >> $report_fil
 report_checks -path_delay min -fields {fanout cap slew} -digits 3 >> $report_file
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-# Electrical and setup repair on the global route's parasitics, each followed by legalization and an
-# incremental route of the nets that moved. On R06's congested placement the incremental route after
-# 709 buffers had not ended in 20 minutes, so this step was left out until the band's clump was
-# spread. Sizing and buffering only: removing buffers would rewire nets that meet.
+# Electrical, setup and hold repair on the global route's parasitics, each followed by legalization
+# of the changed cells and a new global route of every net. Sizing and buffering only: removing
+# buffers would rewire nets that meet.
 repair_design
 set_cell_padding
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+route_globally repair_design
+estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,buffer"
 # Hold at the slow and fast corners loaded here. R09 missed hold after routing at all three corners
 # on one register pair, where the tree stage had met it on placement parasitics.
 repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
+set_cell_padding
 detailed_placement
-global_route -end_incremental -allow_congestion
+route_globally repair_timing
+estimate_parasitics -global_routing
 
+# The new route moves wires of the nets next to the changed cells: a second electrical pass on it.
+repair_design
+set_cell_padding
+detailed_placement
+route_globally repair_design2
 estimate_parasitics -global_routing
 set report [open $report_file a]
 puts $report "after repair on the global route"
@@ -71,6 +92,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 # none, and the same overflow, wire length and antenna count (trial t8 on R09's tree database).
 set_cell_padding
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+
+# The diodes load the long nets that carry them and the jumpers reroute them: in a trial of this
+# stage (s12 a) 1,527 diodes and 694 jumpers took the worst estimated slew from under 0.5 ns to
+# 1.83 ns, on about 25 nets. A repair_design here stops with EST-0104 (inconsistent parasitics
+# state), with a new estimate before it, inside an incremental route, or after an empty one
+# (trials s12 b), so these nets are left to the routed repair, which sees them extracted.
 
 check_placement -verbose
 write_guides $flow_build/route.guide
