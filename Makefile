@@ -50,7 +50,9 @@ HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 3
 
 # Arguments: views folder, database folder, sign-off folder, core_clk period in ns. The timing models
 # come from a copy of the func constraints without the clock ports' driving cell, since
-# write_timing_model counts that cell into every arc.
+# write_timing_model counts that cell into every arc. The data inputs' driving cell is counted the same
+# way into every input check, and the integrator's driver comes on top, so each corner's model is
+# written with the slew that the cell gives at each input port instead, taken in a first session.
 define handoff_views
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
@@ -70,6 +72,12 @@ define handoff_views
 	! grep -q 'set_driving_cell .*core_clk' $(HANDOFF)/work/$(1)/model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  FLOW_BUILD=$(2) CORE_CLK_PERIOD_NS=$(4) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/work/$(1)/model.sdc \
+	    HANDOFF_SPEF=$(3)/parasitics/$$corner.spef HANDOFF_SLEWS_OUT=$(HANDOFF)/work/$(1)/slews_$$corner.sdc \
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF)/work/$(1)/slews_$$corner.log flow/scripts/handoff.tcl > /dev/null || exit 1; \
+	  sed '/^set_driving_cell .*all_inputs -no_clocks/d' $(HANDOFF)/work/$(1)/model.sdc \
+	    | cat - $(HANDOFF)/work/$(1)/slews_$$corner.sdc > $(HANDOFF)/work/$(1)/model_$$corner.sdc; \
+	  ! grep -q '^set_driving_cell' $(HANDOFF)/work/$(1)/model_$$corner.sdc || exit 1; \
+	  FLOW_BUILD=$(2) CORE_CLK_PERIOD_NS=$(4) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/work/$(1)/model_$$corner.sdc \
 	    HANDOFF_SPEF=$(3)/parasitics/$$corner.spef HANDOFF_LIB=$(HANDOFF)/$(1)/bintulu_hae_$$corner.lib \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF)/work/$(1)/$$corner.log flow/scripts/handoff.tcl > /dev/null || exit 1; \
 	done

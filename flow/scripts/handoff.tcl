@@ -18,9 +18,93 @@ if {[info exists ::env(HANDOFF_SDC_OUT)]} {
   write_sdc -no_timestamp $::env(HANDOFF_SDC_OUT)
 }
 
+# INPUT SLEWS
+if {[info exists ::env(HANDOFF_SLEWS_OUT)]} {
+  set stream [open $::env(HANDOFF_SLEWS_OUT) w]
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        puts $stream [format "set_input_transition -%s -%s %.4f \[get_ports {%s}\]" $edge $side \
+          [get_property $port slew_${side}_$edge] [get_full_name $port]]
+      }
+    }
+  }
+  close $stream
+}
+
 # TIMING MODEL
 if {[info exists ::env(HANDOFF_LIB)]} {
   write_timing_model -library_name bintulu_hae_$corner $::env(HANDOFF_LIB)
+}
+
+# INPUT CHECKS UNDER DERATES
+# write_timing_model sets the derates aside, and a derate in the integrator's session does not reach
+# a setup or hold arc. Each input check arc takes the change in its port's worst slack that the
+# derates make here. The slack is counted from the port, since the input delay hangs on a reference
+# pin whose clock latency is derated too.
+proc port_slack {port edge clock check} {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  set paths [find_timing_paths -${edge}_from [get_ports $port] -to $clock -path_delay $side \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set start [get_property [lindex [get_property $path points] 0] arrival]
+  return [expr {[get_property $path slack] + ($check eq "setup" ? $start : -$start)}]
+}
+
+if {[info exists ::env(HANDOFF_LIB)]} {
+  set clocks [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clocks [get_full_name $source] $clock
+    }
+  }
+  set stream [open $::env(HANDOFF_LIB) r]
+  set lines [split [read $stream] "\n"]
+  close $stream
+
+  set checks {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {(rise|fall)_constraint} $line -> edge]} {
+      lappend checks [list $pin $edge $related [lindex [split $type _] 0]]
+    }
+  }
+  set derated [dict create]
+  foreach check $checks {
+    lassign $check pin edge related kind
+    dict set derated $check [port_slack $pin $edge [dict get $clocks $related] $kind]
+  }
+  unset_timing_derate
+  set shift [dict create]
+  foreach check $checks {
+    lassign $check pin edge related kind
+    set nominal [port_slack $pin $edge [dict get $clocks $related] $kind]
+    set slack [dict get $derated $check]
+    dict set shift $check [expr {$nominal eq "" || $slack eq "" ? 0.0 : $nominal - $slack}]
+  }
+
+  set kept {}
+  set check {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {(rise|fall)_constraint} $line -> edge]} {
+      set check [list $pin $edge $related [lindex [split $type _] 0]]
+    } elseif {$check ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail]} {
+      set line [format "%s%.5f%s" $head [expr {$value + [dict get $shift $check]}] $tail]
+      set check {}
+    }
+    lappend kept $line
+  }
+  set stream [open $::env(HANDOFF_LIB) w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
 }
 
 # ABSTRACT
