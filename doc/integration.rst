@@ -8,12 +8,11 @@ specification. Two databases are delivered: the 80 MHz one, which ships with
 the first stepping, and the 83 MHz one reached from it by timing ECO. Both have
 the same outline, pins, grid and function.
 
-Neither database is signed off yet. Figures marked R13 come from run R13 (the
-record of run R13 and the sign-off table of runs), whose route converged and
-whose open items are setup on seven SRAM address bits and slews behind
-antenna diodes. Figures marked R09 come from run R09, whose route did not
-converge. Each note below says which run will give the figure on the closed
-databases.
+Neither database is signed off. Both end SIGNOFF OPEN in run R17 (the record
+of run R17 and the sign-off table of runs) on slew and capacitance limits and
+the die-area goal, with setup, hold, routing, DRC, LVS, clocks and IR drop
+met. Figures marked R17 come from that run, the 83 MHz ones from its ECO
+rounds and their sign-off.
 
 Parameters
 ----------
@@ -106,29 +105,27 @@ also the reference of the port budgets below.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R13)
+   * - Figure (R17, 80 MHz)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``, mean register arrival
-     - 2.859 ns
-     - 1.617 ns
-     - 1.084 ns
+     - 2.896 ns
+     - 1.641 ns
+     - 1.100 ns
    * - ``core_clk``, latest sink
-     - 3.285 ns
+     - 3.356 ns
      -
      -
    * - ``pclk``, mean register arrival
-     - 1.176 ns
-     - 0.643 ns
-     - 0.421 ns
+     - 1.156 ns
+     - 0.633 ns
+     - 0.415 ns
 
-In R13 the latest sink, macros' clock pins included, is under the 3.5 ns limit
-(mean of all 5,879 sinks 3.002 ns). On the closed
-databases the mean arrivals will come from the ``signoff`` runs of
-``make signoff`` (80 MHz) and ``make signoff-eco83`` (83 MHz), and the latest
-sink from the insertion-delay check that each of them runs. The delivered
-timing models hold the insertion delay in their arcs.
+In R17 the latest sink, macros' clock pins included, is under the 3.5 ns limit
+(mean of all 5,879 sinks 3.041 ns, SRAM clock pins up to 3.264 ns). The
+83 MHz rounds resize and move 68 cells and leave the tree as it is. The
+delivered timing models hold the insertion delay in their arcs.
 
 Ports and budgets
 -----------------
@@ -168,7 +165,7 @@ inside the block.
      -
 
 The budgets hold only while every port register is clocked within 0.5 ns of
-the mean arrival at the slow corner. In R13 the spread was 0.127 ns at the slow
+the mean arrival at the slow corner. In R17 the spread was 0.144 ns at the slow
 corner, with no port register over. The
 delivered timing models give the setup, hold and clock-to-output of each port
 as measured on the database they come from.
@@ -188,7 +185,7 @@ straps from the chip's feed points at their ends belongs to the chip's share.
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (R13, typical corner, workload at 80 MHz)
+   * - Figure (R17, typical corner, workload at 80 MHz)
      - Value
    * - power
      - 84.1 mW, with 5 mW assumed for each of the seven macros
@@ -197,9 +194,8 @@ straps from the chip's feed points at their ends belongs to the chip's share.
    * - static drop
      - 0.036% on VPWR (0.645 mV), 0.039% on VGND (0.70 mV)
 
-The figures for the closed databases will come from the power and drop checks
-of the same two ``signoff`` runs. At 83 MHz the switching part of the power
-grows with the frequency, so the current will be a few percent higher.
+At 83 MHz the switching part of the power grows with the frequency, so the
+current is a few percent higher.
 
 Resets
 ------
@@ -269,7 +265,7 @@ In the ``func`` mode, ``scan_en`` and ``scan_mode`` must be held at 0. In the
 ``shift`` mode both are 1 and both clocks run at 25 MHz. No chain crosses
 between the two clocks, and the resets must stay steady through a shift. The
 chains hold all 5,920 flops: six of 837 flops, one of 835 on ``core_clk`` and
-one of 63 on ``pclk`` (R13 stitching report), so a full load takes 837 shift
+one of 63 on ``pclk`` (R17 stitching report), so a full load takes 837 shift
 cycles. The ECO does not touch the chains.
 
 Estimated figures
@@ -296,13 +292,13 @@ Timing models against flat timing
 its timing model in a wrapper on the same constraints (those the model was
 written with, as the flat netlist resolves them, with the ports timed against
 the clock at its port), and compares every signal port's worst setup and hold
-slack within 20 ps. On the views built from R13 and R14 (record of run R15):
+slack within 20 ps. On the views built from R17:
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Arcs
+   * - Arcs (both databases)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
@@ -310,21 +306,43 @@ slack within 20 ps. On the views built from R13 and R14 (record of run R15):
      - within 2 ps of flat timing
      - within 1 ps
      - within 1 ps
-   * - inputs, hold (worst port)
-     - 0.27 ns better than flat timing
-     - 0.15 ns better
-     - 0.10 ns better
-   * - inputs, setup
-     - core_rst_n 2.9 ns, presetn 1.0 ns better, the other ports up to 0.29 ns
-     - core_rst_n 1.6 ns better
-     - core_rst_n 1.1 ns better
+   * - inputs, hold
+     - within 3 ps
+     - within 1 ps
+     - within 1 ps
+   * - inputs other than the resets, setup
+     - within 3 ps
+     - within 3 ps
+     - within 2 ps
+   * - ``core_rst_n`` and ``presetn``, setup
+     - 2.97 and 1.07 ns better than flat timing
+     - 1.66 and 0.57 ns better
+     - 1.10 and 0.37 ns better
 
-So the output arcs may be used as they are. The input arcs are optimistic, for
-setup and hold alike, by an amount that fits the design's 5% on-chip-variation
-derates on the capture clock's 3 ns insertion and the data path (a reading,
-not proved); until the models carry it, the top would need to add 0.3 ns at ss, 0.15 ns at tt and 0.1 ns at ff to
-the block's input setup and hold requirements, and time the two reset inputs flat. This is a
-miss of the delivered views, listed in the README.
+Two corrections are built into the models. ``write_timing_model`` sets the
+SDC's on-chip-variation derates aside, and a derate in the top's session
+reaches the model's delay arcs but never its check arcs, so each input setup
+and hold arc is shifted by the change that the derates make to that port's
+worst slack. The driving cell on the inputs was also counted into every input
+arc while the top's own driver comes on top of it, so the models are written
+with each port's measured input transition instead. Without the two, R13's
+input arcs read up to 0.30 ns (setup) and 0.27 ns (hold) better than flat
+timing at ss. With the corrections built in, the top must not derate the
+model's check arcs again (``set_timing_derate -cell_check``). Its output arcs
+are nominal and take the top's ``-cell_delay`` derate as before. The arcs are
+scalar and hold for an input edge like that of a ``buf_4`` driver.
+
+The reset inputs keep a difference that no Liberty arc can carry. They are
+bounded by ``set_max_delay 10 -ignore_clock_latency``, while the model's arc
+for each is the recovery check at its synchroniser with the clock latency
+inside the block subtracted, which the latency-free bound then credits again.
+The flat netlist's worst end is also the raw reset at the scan-bypass
+multiplexer, which has no check in the model. The top must therefore add the
+synchroniser's clock latency to the model's reset arc when it budgets the
+resets latency-free (``core_rst_n`` 2.56, 1.45 and 0.97 ns at ss, tt and ff,
+``presetn`` 0.69, 0.39 and 0.27 ns, measured on R13, whose tree R17 repeats), and the recovery time (0.38, 0.18 and
+0.11 ns) when the bypass input must meet the same bound. When the top times
+the resets as a clocked recovery check, the arc is right as it is.
 
 Deliverables
 ------------

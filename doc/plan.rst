@@ -989,6 +989,53 @@ ff, and hold of -0.056 ns becomes -0.116 ns and -0.030 ns. These views replace
 the 10% derate on the macros. Every slack through a macro, and every figure in
 this section that includes one, including the clock insertion, is an estimate.
 
+Before extraction, the flow times on wire parasitics estimated from the global
+route, each layer's length times its resistance and capacitance per micron.
+The platform's values (``setRC.tcl``) read a net's capacitance at 0.84 and its
+resistance at 0.69 times what the kit's max deck extracts at ss (median over
+17,401 signal nets of R13's routed database), so a repair that met slew and
+setup on them missed both once routed (R13: 1,366 slew misses, -0.383 ns). The
+route stage therefore times on values fitted by least squares to the kit's
+extraction at each corner (``flow/layer_rc_slow.tcl`` and
+``flow/layer_rc_fast.tcl``, written by ``make layer-rc``), with which the
+median net reads its extracted capacitance and resistance (10th to 90th
+percentile 0.88 to 1.17 for capacitance, 0.99 to 1.01 for resistance):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - C platform (fF/um)
+     - C at ss (fF/um)
+     - R platform (ohm/um)
+     - R at ss (ohm/um)
+   * - met1
+     - 0.172
+     - 0.200
+     - 0.893
+     - 1.676
+   * - met2
+     - 0.136
+     - 0.182
+     - 0.893
+     - 1.668
+   * - met3
+     - 0.215
+     - 0.239
+     - 0.157
+     - 0.231
+   * - met4
+     - 0.148
+     - 0.225
+     - 0.157
+     - 0.231
+
+At ff the fitted values lie within 19% of the platform's. The fit is over
+signal nets of the default width; the clock's double-width trunks read slower
+on it than extracted (the latest sink 3.498 ns at the route stage in a trial on
+R13's tree, against R13's 3.285 ns extracted).
+
 The routed 80 MHz design should keep about 0.5 ns of setup slack at the slow
 corner. The 83 MHz period is 0.452 ns shorter, and the ECO may resize, add or
 move at most 1,000 instances with the floorplan, macros, pins, grid and

@@ -175,6 +175,15 @@ default.
      - not read
      - R13's route bit for bit; the repair's route did not converge
      - 480,350 (R13) and 616 changed cells
+   * - R17
+     - one ``make signoff`` from an empty build folder (d7ac647; pending rows updated before each sign-off): route-stage repair on wire parasitics fitted to the kit's extraction, full global routes after each repair, routed repair on the way to the final database; 83 MHz rounds
+     - both databases signed off to SIGNOFF OPEN (electrical and the die-area goal)
+     - +0.069 at 80 MHz; +0.008 at 83 MHz after two rounds (68 cells)
+     - 0
+     - met (+0.120)
+     - 0
+     - 0 router violations, DRC and LVS clean at 80 MHz
+     - 488,067
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 
@@ -196,4 +205,5 @@ Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r14_eco83_round.rst <r14_eco83_round.rst>`_,
 `r15_routed_repair_trials.rst <r15_routed_repair_trials.rst>`_,
 `r16_routed_repair_run.rst <r16_routed_repair_run.rst>`_,
+`r17_fitted_parasitics.rst <r17_fitted_parasitics.rst>`_,
 `b01_first_bench.rst <b01_first_bench.rst>`_.

@@ -14,84 +14,93 @@ seven of the kit's SRAM macros), at 80 MHz on `core_clk`, to be taken to
 [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed design, run R13](runs/images/r13_route.png)
+![Final 80 MHz layout, run R17](runs/images/r17_final.png)
 
 ## Status
 
-The design is **not signed off**. RTL is frozen at commit 353276f (see below).
-The figures below come from run R13, one `make signoff RECORD=1` at commit
-ba529da in a fresh clone with an empty build folder (record of run R13), unless
-a row names another run. R13's route converged: no router violation, and
-routing, antennas, DRC and LVS are clean in `signoff`. It misses setup by
-0.383 ns on seven descriptor-SRAM address bits, and 1,366 pins miss the slew
-limit on long nets that carry antenna diodes; both stand in signoff/pending
-with the die-area goal and the utilization row. (R13's verdict was FAIL only
-because four stale pending rows had no miss under them; they were removed
-after it.)
+Neither database is signed off. Both end **SIGNOFF OPEN**, and every open row
+is listed in signoff/pending: slew and capacitance limits (130 pins over the
+slew limit at ss on the 80 MHz database, 134 on the 83 MHz one, and two bank
+read-data pins over their capacitance limit), the die-area goal and the
+utilization row. Setup, hold, routing, antennas, DRC, LVS, clocks, IR drop,
+equivalence and the benches pass on both.
 
-The routed repair (`make eco`) was put on the way to the final database at
-commit 7a891c4 and taken off it again after run R16 (below): the routed database is extracted at each corner with the
-kit's deck of that corner, which reads exactly what `signoff` reads, and
-electrical, setup and hold are repaired on those parasitics before an
-incremental route. Trials on R13's database (record of run R15) found why the
-earlier attempts failed: the incremental global route sent rerouted nets far
-round the bin table's congestion (one net from 229 to 3,569 um), and the
-detailed router, rerouting the existing double-width east clock spine, left it
-open without a report (the 83 MHz round's open of R14). Rerouted nets now get
-their first route's guides back, and clock nets that a routed repair's route
-changes are routed again from nothing.
+The figures below come from run R17, one `make signoff RECORD=1` at commit
+d7ac647 in a fresh clone with an empty build folder, next to the locked
+limits (record of run R17). Before each `signoff` run read them, the clone
+was moved on (to 9624738 for 80 MHz, to dff9256 for 83 MHz) so that the open
+rows in signoff/pending match what the run found. The only other change in
+those commits, f42ff16, is to the timing-model scripts, which `make handoff`
+reads after the sign-off; no stage of the flow reads either. The hand-off
+views were built at dff9256.
 
-Run R16, `make signoff RECORD=1` in a fresh clone (commits 7a891c4 and
-0b1e08a), reproduced R13's database bit for bit up to the detailed route. The
-routed repair then cleared every slew, capacitance and setup miss on its
-estimates (616 cells changed, 1,314 nets rerouted), but its detailed route
-had not converged after 43 iterations (114 violations, the router then on one
-thread for over half an hour) when the run was stopped at 12:35 (UTC), with no
-final database, no `signoff` run and no 83 MHz rounds (record of run R16). So the final database is again built from the detailed
-route, whose figures are R13's, and those stand. The 83 MHz rounds
-(record of run R14) were not run again; their database still has R14's open
-clock spine and misses setup by 0.181 ns.
+Since R13 the route stage times its repairs on wire parasitics fitted to the
+kit's extraction at each corner (the platform's values read net capacitance at
+0.84 and resistance at 0.69 of the kit's max deck at ss), and each repair is
+followed by a full global route instead of an incremental one. The routed
+repair is back on the way to the final database. R13's -0.383 ns and 1,366
+slew misses became -0.144 ns and 540 after the detailed route, and +0.069 ns
+and 130 after the routed repair of 189 cells, whose route converged in 14
+iterations. Two 83 MHz rounds then met 12.048 ns with 68 changed cells.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup at ss_100C_1v60 with OCV | 12.5 ns, slack >= 0 | -0.383 ns extracted on 7 of 13,570 endpoints (TNS -1.12 ns), u_free_list.a1_mask[8] to DESC_LO addr0[2]; +0.720 ns on the routed repair's estimates, whose route did not finish (R16) | R13 | open |
-| core_clk after ECO | 12.048 ns, at most 1,000 cells changed | -0.181 ns on 11 endpoints in `signoff` after one round (from -0.723 ns on 31 in the round's own extraction; 102 cells changed, equivalence and frozen table pass); the second round stops with DRT-0206, and the east clock spine is left open (routing, LVS and parasitics fail on it); hold met, 99 cells by the frozen check's count, latest core_clk sink 3.287 ns | R14 | open |
-| hold at ss, tt and ff | slack >= 0 | met in both modes, worst +0.118 ns | R13 | met |
-| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | `signoff` sdc check passes | R13 | met |
-| core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.285 ns, mean 3.002 ns, none over (own check) | R13 | met |
-| clock slew, port skew | 150 ps at tt; 500 ps with macros | 133.4 ps at tt; 0.127 ns at ss (0 of 536 port registers over) | R13 | met |
-| outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1, band 522.2 um | R13 | met |
-| die area at RTL freeze (locked goal) | at most 2,430,000 um2 | 3,436,304 um2; three outline attempts missed (R07 to R10, R11, R12) | R13 | open, listed in signoff/pending |
-| starting utilization (cells and taps over the placeable core) | 46% | 22.8% planned at the floorplan, 27.51% on the final database (R10) | R13 | open, listed in signoff/pending |
-| pin sides, macro rows and orientation | alloc west, AXI east, APB and scan south; R0 | as required on the final database | R13 | met |
-| signal layers | met1 to met4 | met1 to met4 | R13 | met |
-| routing and antennas | no violation | no global-route overflow, no router violation, no antenna violation | R13 | met |
-| DRC and LVS | clean | clean | R13 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 1,366 slew misses at ss (worst 0.842 ns against 0.5 ns), 5 capacitance misses at bank read-data pins; none on the routed repair's estimates, whose route did not finish (R16) | R13 | open |
-| static IR drop | at most 3% a rail, 5 mW a macro | `signoff` ir passes; 84.1 mW in the workload run | R13 | met |
-| equivalence, comparison with the RTL, structure, crossings, gate-level bench | pass | all pass | R13 | met |
-| size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 34,825 cells at CLASS_COUNT 72 (33,239 logic, 1,584 buffers) | R13 | met as an estimate |
-| allocation rate | op_interval_cycles at most 2.0 | 2.000 | R13 bench | met |
-| sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts) | R13 bench | met |
-| long-run free rate | at most 64.06 cycles a free | 64.043 | R13 bench | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; 99.4% lines, 98.4% branches; 30 of 30 and 20 of 20 | R13 | met |
-| scan shift, four-state | every chain flushes; no unknown control output | 8 chains flushed on the final netlist; none unknown | R13 | met |
+| core_clk setup at ss_100C_1v60 with OCV | 12.5 ns, slack >= 0 | +0.069 ns, u_free_list.a1_mask[8] to DESC_LO addr0[2] | R17 | met |
+| core_clk after ECO | 12.048 ns, at most 1,000 cells changed | +0.008 ns after two rounds (from -0.383 ns on 10 endpoints), 68 cells changed (45 resized, 23 moved); each round equivalent and within the frozen table | R17 | met |
+| hold at ss, tt and ff | slack >= 0 | met in both modes on both databases, worst +0.120 ns at ff | R17 | met |
+| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | `signoff` sdc check passes | R17 | met |
+| core_clk insertion delay, macros included | at most 3.5 ns at ss | 80 MHz: latest sink 3.356 ns, mean 3.041 ns, none over (own check); 83 MHz: latest sink 3.357 ns, mean 3.041 ns, none over (own check) | R17 | met |
+| clock slew, port skew | 150 ps at tt; 500 ps with macros | 131.7 ps at tt; 0.144 ns at ss (0 of 536 port registers over) | R17 | met |
+| outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1, band 522.2 um | R17 | met |
+| die area at RTL freeze (locked goal) | at most 2,430,000 um2 | 3,436,304 um2; three outline attempts missed (R07 to R10, R11, R12) | R17 | open, listed in signoff/pending |
+| starting utilization (cells and taps over the placeable core) | 46% | 22.8% planned at the floorplan, 27.67% on the final database | R17 | open, listed in signoff/pending |
+| pin sides, macro rows and orientation | alloc west, AXI east, APB and scan south; R0 | as required on the final database | R17 | met |
+| signal layers | met1 to met4 | met1 to met4 | R17 | met |
+| routing and antennas | no violation | no global-route overflow, no router violation, no antenna violation, no open (the 83 MHz east clock spine of R14 is whole) | R17 | met |
+| DRC and LVS | clean | clean on both databases | R17 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 130 slew misses at ss (worst 0.905 ns against 0.5 ns), 75 at tt; 75 of the 130 are antenna diodes on four two-pin nets routed at three times their span; 2 capacitance misses at bank read-data pins (33.2 fF against 27.56 fF); 134 and 2 at 83 MHz | R17 | open, listed in signoff/pending |
+| static IR drop | at most 3% a rail, 5 mW a macro | 0.036% on VPWR, 0.039% on VGND; 84.1 mW in the workload run (86.0 mW at 83 MHz) | R17 | met |
+| equivalence, comparison with the RTL, structure, crossings, gate-level bench | pass | all pass | R17 | met |
+| size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 34,825 cells at CLASS_COUNT 72 (33,239 logic, 1,584 buffers) | R17 | met as an estimate |
+| allocation rate | op_interval_cycles at most 2.0 | 2.000 | R17 bench | met |
+| sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts) | R17 bench | met |
+| long-run free rate | at most 64.06 cycles a free | 64.043 | R17 bench | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; 99.4% lines, 98.4% branches; 30 of 30 and 20 of 20 | R17 | met |
+| scan shift, four-state | every chain flushes; no unknown control output | 8 chains flushed on the final netlist; none unknown | R17 | met |
 | protocol models | no error | both pass, each protection shown needed | make model | met |
 
 Every slack through an SRAM is an estimate: the kit gives the macros a typical
 Liberty only, and the flow scales its slow and fast views by the kit's own
-cells (the plan's timing budget).
+cells (the plan's timing budget). Both setup margins are thin (+0.069 and
++0.008 ns) and both end on the descriptor SRAM's address pins, so they rest
+on that estimate.
 
-Not yet done: a routed repair whose detailed route converges in reasonable
-time (R16), the 83 MHz rounds on a closed database, and release 1.0. The
-hand-off views of both databases were built from R13 and R14 (`make handoff`)
+What is open:
+
+- Slew and capacitance. 75 of the 130 slew misses are antenna diodes on four
+  two-pin nets from a `clkbuf_16` to one buffer, which the detailed route laid
+  at three times their span (1.5 to 1.65 mm for 0.40 to 0.51 mm) and the route
+  stage's antenna repair loaded with 2 to 29 diodes without clearing their
+  violation. The routed repair resizes drivers but does not rebuffer a routed
+  wire, and rerouting those nets in box guides did not converge (record of run
+  R17). The other 55 pins miss by up to 0.2 ns. The two capacitance misses
+  need a buffer next to the macro pin.
+- The die-area goal and the utilization row (below).
+- Release 1.0: no `make signoff` has run at a release commit yet.
+
+The hand-off views of both databases were built from R17 (`make handoff`)
 and read back by `make handoff-check`, which also failed its bad case as it
-must; the 83 MHz views carry the open clock net. `make handoff-compare` times
-each timing model against the flat netlist: on the views of R13 and R14 the
-output arcs agree within 2 ps at every corner and the input arcs read up to
-0.27 ns (hold) and 0.29 ns (setup) better than flat timing at ss, 0.10 ns at
-ff, the resets more, a listed miss of the views (record of run R15;
-Bintulu-HAE integration, timing models).
+must. The timing models are now written with each input port's measured
+transition in place of the driving cell, which `write_timing_model` had
+counted into every input arc, and each input check is shifted by what the
+SDC's on-chip-variation derates change in that port's worst slack, since
+`write_timing_model` sets derates aside. `make handoff-compare` on R17's views
+finds every output and input arc within 3 ps of flat timing at every corner,
+except the setup of the two reset inputs (`core_rst_n` 2.97 ns and `presetn`
+1.07 ns better than flat at ss): they are bounded latency-free, and no Liberty
+arc can carry that, so the integration notes give the margin that the top
+adds (Bintulu-HAE integration, timing models against flat timing). That
+check therefore fails on the resets, a listed miss of the views.
 
 The utilization miss has two causes. The two macro rows need a core about
 2.1 mm wide (the north row alone is 2,049 um of macros), and the band between
@@ -142,7 +151,8 @@ needs rumur (`model/install.sh` installs it from Debian's packages).
 | `make ci` | the test command: synthesis, floorplan and global placement, `signoff` lock, design, bench, coverage and mutants, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make function` | `signoff` lock, design, bench, coverage and mutants on the RTL |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage in build/flow, each stage redone only when its inputs' content changes |
-| `make eco` | extraction of the routed database at each corner with the kit's deck of that corner, electrical, setup and hold repair on those parasitics with an incremental route, then extraction of the result; not on the way to the final database, since its route did not converge in R16 |
+| `make eco` | the routed repair on the way to the final database: extraction of the detailed route at each corner with the kit's deck of that corner, electrical, setup and hold repair on those parasitics with an incremental route, then extraction of the result |
+| `make layer-rc` | fits each layer's wire resistance and capacitance to the kit's extraction of the detailed route at ss and ff and rewrites flow/layer_rc_slow.tcl and flow/layer_rc_fast.tcl, which the route stage reads (committed; made on demand) |
 | `make signoff` | the flow to GDS, the whole `signoff` run, tests/own_checks.sh, then the 83 MHz ECO rounds and their own sign-off (`RECORD=1` renews runs/signoff.csv) |
 | `make eco83` | 83 MHz timing ECO rounds on a copy of the final database in build/eco83, each proved equivalent and held to the frozen table |
 | `make signoff-eco83` | `make eco83`, the whole `signoff` run of signoff/bintulu_hae_eco83.toml and the insertion check on the ECO database |
