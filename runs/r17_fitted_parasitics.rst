@@ -285,13 +285,60 @@ parasitics took slew misses from 130 to 82 on its estimate but changed 1,079
 cells and rerouted 2,887 nets, and setup fell to -0.049 ns; it was stopped
 before its route.
 
+Trial on the slew misses (mb): buffers on the routed paths
+----------------------------------------------------------
+
+A second trial on a copy of the final database (12 threads, after the run)
+split each of the nine detoured nets with one or two ``buf_8`` placed on its
+own routed path, at the points where the path had run about 550 um since the
+driver or the last split and where a row lies outside the macros' keep-out,
+and put a ``buf_2`` 15 um down each of the two bank read-data nets that miss
+capacitance. The split points come from the net's routes in the final DEF,
+walked from the driver's pin to the load's. The diodes of those nets (74)
+were removed first in a session of their own, 18 buffers were added,
+legalized alone, and every new piece of net got the old net's guides plus a
+box of two gcells round each new buffer. The detailed route converged
+(456 86 69 9 9 0) and rerouted one clock net that it had ripped up
+(125 1 0). ``repair_antennas`` then stopped with signal 11 in
+RepairAntennas::setDiodeLoc (dbInst::getBBox), with and without an
+incremental global route in the session, so the trial ran without it and
+left 3 antenna violations. Extracted with the kit's decks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At ss
+     - final database
+     - trial mb
+   * - slew misses (pins)
+     - 130 (worst 0.905 ns)
+     - 46 (worst 0.73 ns at split_buf_3/A, the one split of net17939, the rest within 0.07 ns)
+   * - capacitance misses
+     - 2
+     - 0
+   * - setup
+     - +0.069 ns
+     - -0.12 ns on 3 endpoints (DESC_LO addr0)
+   * - antenna violations
+     - 0
+     - 3 (repair not run)
+
+The split clears the diode nets and the bank read-data pins. The setup loss
+on the descriptor address is not explained yet; the clock net that the route
+ripped up and rebuilt feeds the bin table's registers, which launch that path,
+and is the first suspect. The trial was not signed off.
+
 Next
 ----
 
-- Keep long two-pin nets off detours before routing: the route stage's
-  repair buffers by length (``repair_design -max_wire_length``) or splits the
-  four nets that the antenna repair cannot fix, so that no net needs a
-  string of diodes. The stage's post-antenna electrical pass needs a way
-  round EST-0104 first.
-- The two capacitance misses at bank read-data pins want a buffer next to the
-  macro pin, which the routed repair does not insert.
+- Make trial mb a scripted stage after the routed repair: split the routed
+  paths of nets that miss slew and are longer than twice their span, buffer
+  the bank read-data pins that miss capacitance, keep the clock nets' wires
+  (or time the rebuilt ones before accepting the stage), repair antennas in
+  a session where ``repair_antennas`` does not crash, and upsize the drivers
+  of the 40 or so pins left within 0.07 ns.
+- Before routing, keep long two-pin nets off detours: the route stage's
+  repair buffers by length (``repair_design -max_wire_length``), so that no
+  net needs a string of diodes. The stage's post-antenna electrical pass needs
+  a way round EST-0104 first.

@@ -82,9 +82,12 @@ What is open:
   at three times their span (1.5 to 1.65 mm for 0.40 to 0.51 mm) and the route
   stage's antenna repair loaded with 2 to 29 diodes without clearing their
   violation. The routed repair resizes drivers but does not rebuffer a routed
-  wire, and rerouting those nets in box guides did not converge (record of run
-  R17). The other 55 pins miss by up to 0.2 ns. The two capacitance misses
-  need a buffer next to the macro pin.
+  wire, and rerouting those nets in box guides did not converge. The other 55
+  pins miss by up to 0.2 ns. A trial that put buffers on the routed paths of
+  the nine nets that detour and next to the two macro pins (record of run
+  R17, trial mb) left 46 slew and no capacitance misses, but setup fell to
+  -0.12 ns and its antenna repair crashed, so it is not on the way to the
+  final database yet.
 - The die-area goal and the utilization row (below).
 - Release 1.0: no `make signoff` has run at a release commit yet.
 
