@@ -325,9 +325,13 @@ left 3 antenna violations. Extracted with the kit's decks:
      - 3 (repair not run)
 
 The split clears the diode nets and the bank read-data pins. The setup loss
-on the descriptor address is not explained yet; the clock net that the route
-ripped up and rebuilt feeds the bin table's registers, which launch that path,
-and is the first suspect. The trial was not signed off.
+is the trial's own doing: net26233, one of the nine, lies on the descriptor
+address path (u_free_list.a1_mask[12] through place26234 and place26233 to
+DESC_LO addr0[2]), and its two new ``buf_8`` add their delay to it (the
+endpoint's worst path on the trial database; on the final database that path
+starts at a1_mask[8] and crosses no split net). A split must therefore count the slack of the net it splits, and a
+critical net that detours wants a shorter route rather than buffers. The trial
+was not signed off.
 
 Next
 ----

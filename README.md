@@ -86,8 +86,9 @@ What is open:
   pins miss by up to 0.2 ns. A trial that put buffers on the routed paths of
   the nine nets that detour and next to the two macro pins (record of run
   R17, trial mb) left 46 slew and no capacitance misses, but setup fell to
-  -0.12 ns and its antenna repair crashed, so it is not on the way to the
-  final database yet.
+  -0.12 ns, since one of those nets lies on the descriptor address path, and
+  its antenna repair crashed, so it is not on the way to the final database
+  yet.
 - The die-area goal and the utilization row (below).
 - Release 1.0: no `make signoff` has run at a release commit yet.
 
