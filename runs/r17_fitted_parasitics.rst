@@ -330,18 +330,34 @@ address path (u_free_list.a1_mask[12] through place26234 and place26233 to
 DESC_LO addr0[2]), and its two new ``buf_8`` add their delay to it (the
 endpoint's worst path on the trial database; on the final database that path
 starts at a1_mask[8] and crosses no split net). A split must therefore count the slack of the net it splits, and a
-critical net that detours wants a shorter route rather than buffers. The trial
-was not signed off.
+critical net that detours wants a shorter route rather than buffers.
+
+A second pass (mb v2) left out the two nets whose driver had under 0.5 ns of
+setup slack (net17939 0.19 ns, net26233 0.23 ns) and split the other seven
+and the two read-data nets the same way. Its route converged again
+(391 82 64 9 9 0, the clock net 125 1 0), and extracted:
+
+.. code-block:: text
+
+   worst slack max 0.11
+   worst slack min 0.12
+   setup endpoints failing: 0, hold endpoints failing: 0
+   slew misses 49 (place17939/A and its two diodes 0.87 ns, place26233/A 0.60 ns,
+     the rest within 0.07 ns), capacitance misses 0
+   antenna violations 3 (the two read-data nets and split_net_6; repair not run)
+
+Neither pass was signed off, and neither is on the way to the final database.
 
 Next
 ----
 
-- Make trial mb a scripted stage after the routed repair: split the routed
-  paths of nets that miss slew and are longer than twice their span, buffer
-  the bank read-data pins that miss capacitance, keep the clock nets' wires
-  (or time the rebuilt ones before accepting the stage), repair antennas in
-  a session where ``repair_antennas`` does not crash, and upsize the drivers
-  of the 40 or so pins left within 0.07 ns.
+- Make trial mb v2 a scripted stage after the routed repair: split the routed
+  paths of nets that miss slew, are longer than twice their span and have
+  slack to spare, buffer the bank read-data pins that miss capacitance,
+  repair antennas in a session where ``repair_antennas`` does not crash (a
+  session of its own on the written database), reroute the two critical
+  detoured nets shorter, and upsize the drivers of the 40 or so pins left
+  within 0.07 ns.
 - Before routing, keep long two-pin nets off detours: the route stage's
   repair buffers by length (``repair_design -max_wire_length``), so that no
   net needs a string of diodes. The stage's post-antenna electrical pass needs

@@ -86,9 +86,11 @@ What is open:
   pins miss by up to 0.2 ns. A trial that put buffers on the routed paths of
   the nine nets that detour and next to the two macro pins (record of run
   R17, trial mb) left 46 slew and no capacitance misses, but setup fell to
-  -0.12 ns, since one of those nets lies on the descriptor address path, and
-  its antenna repair crashed, so it is not on the way to the final database
-  yet.
+  -0.12 ns, since one of those nets lies on the descriptor address path. With
+  the two critical nets left out (mb v2), 49 slew and no capacitance misses
+  remained at +0.11 ns of setup. Its antenna repair crashed in that session
+  (3 antenna violations left), and neither pass was signed off, so the fix is
+  not on the way to the final database yet.
 - The die-area goal and the utilization row (below).
 - Release 1.0: no `make signoff` has run at a release commit yet.
 
