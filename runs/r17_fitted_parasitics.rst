@@ -346,7 +346,10 @@ and the two read-data nets the same way. Its route converged again
      the rest within 0.07 ns), capacitance misses 0
    antenna violations 3 (the two read-data nets and split_net_6; repair not run)
 
-Neither pass was signed off, and neither is on the way to the final database.
+``repair_antennas`` on the written v2 database, in a session of its own after
+``remove_fillers``, stopped with the same signal 11 on those three nets, so
+the crash is not the editing session's. Neither pass was signed off, and
+neither is on the way to the final database.
 
 Next
 ----
@@ -354,8 +357,8 @@ Next
 - Make trial mb v2 a scripted stage after the routed repair: split the routed
   paths of nets that miss slew, are longer than twice their span and have
   slack to spare, buffer the bank read-data pins that miss capacitance,
-  repair antennas in a session where ``repair_antennas`` does not crash (a
-  session of its own on the written database), reroute the two critical
+  find why ``repair_antennas`` crashes on the split nets (or place their
+  diodes by hand), reroute the two critical
   detoured nets shorter, and upsize the drivers of the 40 or so pins left
   within 0.07 ns.
 - Before routing, keep long two-pin nets off detours: the route stage's

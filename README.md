@@ -88,7 +88,7 @@ What is open:
   R17, trial mb) left 46 slew and no capacitance misses, but setup fell to
   -0.12 ns, since one of those nets lies on the descriptor address path. With
   the two critical nets left out (mb v2), 49 slew and no capacitance misses
-  remained at +0.11 ns of setup. Its antenna repair crashed in that session
+  remained at +0.11 ns of setup. `repair_antennas` crashes on the split nets
   (3 antenna violations left), and neither pass was signed off, so the fix is
   not on the way to the final database yet.
 - The die-area goal and the utilization row (below).
