@@ -45,7 +45,8 @@ Fix
   deck of one corner extracted from it, and ``make layer-rc`` writes
   flow/layer_rc_slow.tcl and flow/layer_rc_fast.tcl, which the route stage
   reads. From R15's build of R13's database it gave the committed files
-  exactly.
+  exactly, and it stops with an error on an empty or a truncated SPEF (no
+  net read).
 - Every repair of the route stage is followed by a full global route instead
   of an incremental one, which in R15 had sent repaired nets round the bin
   table's congestion, and a second electrical pass follows the timing repair.
