@@ -19,7 +19,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 
 export FLOW_BUILD FLOW_SDC FLOW_THREADS
 
-.PHONY: synth floorplan global-place place cts route detail-route eco layer-rc final gds flow-image early check-floorplan FORCE
+.PHONY: synth floorplan global-place place cts route detail-route eco drv layer-rc final gds flow-image early check-floorplan FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates: the stamp is rewritten
@@ -201,11 +201,45 @@ layer-rc: $(FLOW_BUILD)/eco.odb
 	    $(FLOW_BUILD)/reports/layer_rc_$$corner.txt $(PLATFORM_DIR)/setRC.tcl || exit 1; \
 	done
 
+# ELECTRICAL REPAIR OF THE ROUTED DATABASE
+# Rounds of drv.tcl on the routed repair's database, each on the previous one's parasitics at ss and
+# ff (extract.tcl, a session a corner): buffers on the detailed route of nets whose wire breaks the
+# slew limit, at macro outputs over their capacitance limit, and beside drivers at their family's
+# largest size, and the other drivers one size up; then an incremental route. The round after the
+# last, or one that finds nothing over DRV_SLEW_NS, writes drv.odb. R17's routed repair left 130
+# slew misses at ss and 2 capacitance misses here.
+DRV_ROUNDS ?= 2
+DRV_ENV := DRV_ROUNDS=$(DRV_ROUNDS) DRV_SLEW_NS=0.485 DRV_SLACK_NS=0.3
+DRV_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/extract.tcl \
+              flow/scripts/extract_report.tcl flow/scripts/eco_procs.tcl flow/scripts/drv.tcl \
+              flow/scripts/drv_split.py $(FLOW_BUILD)/eco.setting
+$(eval $(call content_stamp,drv,$(DRV_INPUTS)))
+
+$(FLOW_BUILD)/drv.odb: $(FLOW_BUILD)/drv.inputs
+	rm -f $(FLOW_BUILD)/drv.odb $(FLOW_BUILD)/drv[0-9]*.odb
+	@for round in $$(seq 1 $$(($(DRV_ROUNDS) + 1))); do \
+	  echo "electrical repair, round $$round, $$(date +%T)"; \
+	  $(DRV_ENV) DRV_ROUND=$$round $(OPENROAD) -log $(FLOW_LOGS)/drv$$round.log flow/scripts/drv.tcl > /dev/null || \
+	    { tail -20 $(FLOW_LOGS)/drv$$round.log; exit 1; }; \
+	  test -f $(FLOW_BUILD)/drv.odb && break; \
+	  test -f $(FLOW_BUILD)/drv$$round.odb || { echo "round $$round wrote no database"; exit 1; }; \
+	  pids=""; for corner in slow fast; do \
+	    EXTRACT_STAGE=drv$$round EXTRACT_NAME=drv$$round EXTRACT_CORNER=$$corner \
+	      $(OPENROAD) -log $(FLOW_LOGS)/drv$${round}_$$corner.log flow/scripts/extract.tcl > /dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { echo "extraction of drv$$round.odb failed"; exit 1; }; done; \
+	done
+	test -f $(FLOW_BUILD)/drv.odb
+	$(call extract_stage,drv,drv_after)
+
+drv: $(FLOW_BUILD)/drv.odb
+
 # FINAL DATABASE, DEF, NETLIST AND ABSTRACT
 # Built from the routed repair. In R16 that repair's detailed route of 1,314 rerouted nets had not
 # converged after 43 iterations; since the route stage repairs on wire parasitics fitted to the kit's
 # extraction, the routed repair is left with the few misses that the detailed route adds.
-FINAL_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/final.tcl
+FINAL_INPUTS := $(FLOW_BUILD)/drv.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/final.tcl
 $(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs

@@ -1,7 +1,7 @@
 source flow/scripts/load.tcl
 # The database has its clock tree, so the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
-load_stage $flow_build/eco.odb
+load_stage $flow_build/drv.odb
 
 # CHECKS ON THE ROUTED DATABASE
 check_placement -verbose
