@@ -208,7 +208,7 @@ layer-rc: $(FLOW_BUILD)/eco.odb
 # largest size, and the other drivers one size up; then an incremental route. The round after the
 # last, or one that finds nothing over DRV_SLEW_NS, writes drv.odb. R17's routed repair left 130
 # slew misses at ss and 2 capacitance misses here.
-DRV_ROUNDS ?= 2
+DRV_ROUNDS ?= 3
 DRV_ENV := DRV_ROUNDS=$(DRV_ROUNDS) DRV_SLEW_NS=0.485 DRV_SLACK_NS=0.3
 DRV_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/extract.tcl \
               flow/scripts/extract_report.tcl flow/scripts/eco_procs.tcl flow/scripts/drv.tcl \

@@ -17,10 +17,9 @@ source flow/scripts/eco_procs.tcl
 #     the middle of the route, which halves the wire's delay for about a buffer's;
 #   - any other net gets its driver one drive strength up, or, at the family's largest, a buffer
 #     beside the driver that takes every load.
-# Then new and resized cells are legalized, the changed nets are routed again (first-route guides
-# where they still cover the pins, and the split nets' old corridor), antenna misses get diodes at
-# the gates that miss (repair_antennas stopped with signal 11 in setDiodeLoc on split nets in trial
-# mb), and the database is written as drvROUND.odb. A round that finds nothing to repair, or that
+# Then new and resized cells are legalized, the changed nets are routed again in their old guides,
+# antenna misses get diodes at the gates that miss (repair_antennas stopped with signal 11 in
+# setDiodeLoc on split nets in trial mb), and the database is written as drvROUND.odb. A round that finds nothing to repair, or that
 # comes after DRV_ROUNDS, writes drv.odb unchanged. reports/drv.txt lists each round's nets and
 # actions.
 set ::clock_tree_built 1
@@ -325,6 +324,7 @@ foreach {name action summary} $actions {
       set location [[$driver getInst] getLocation]
       set inst [new_cell $buffer_master {*}$location]
       set driven [new_net]
+      dict set corridors [$driven getName] [net_guides $net]
       foreach iterm [concat $load $diodes] {
         $iterm disconnect
         $iterm connect $driven
@@ -349,8 +349,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 lassign [unroute_changed $before] changed_cells changed_nets
 set first_guides [unwired_net_guides]
 global_route -end_incremental -allow_congestion
-set restored [restore_guides $first_guides]
-# The parts of a split net keep the old net's corridor, with two gcells round each of their cells
+# Every rerouted net gets back the guides that it had, and a new net those of the net that it was
+# split from, each with boxes of five gcells round its cells. In the first trial of this stage on
+# R17's database the incremental global route sent nets beside resized cells round the macros (up
+# to 2.3 mm and 1.7 ns of slew), and in the second, boxes over the pins of the 37 nets that detoured
+# left the detailed route at 5 violations after 54 iterations.
+set corridors [dict merge $first_guides $corridors]
 set grid [$block getGCellGrid]
 set xs [$grid getGridX]
 set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
@@ -367,14 +371,14 @@ dict for {name guides} $corridors {
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
     set rect [odb::Rect]
-    $rect init [expr {[$box xMin] - 2 * $pitch}] [expr {[$box yMin] - 2 * $pitch}] \
-      [expr {[$box xMax] + 2 * $pitch}] [expr {[$box yMax] + 2 * $pitch}]
+    $rect init [expr {[$box xMin] - 5 * $pitch}] [expr {[$box yMin] - 5 * $pitch}] \
+      [expr {[$box xMax] + 5 * $pitch}] [expr {[$box yMax] + 5 * $pitch}]
     foreach layer [list $signal_bottom_layer met2 met3 $signal_top_layer] {
       odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect 0
     }
   }
 }
-note "repair: $changed_cells cells new, resized, moved or rewired, $changed_nets nets rerouted, [dict size $restored] given back their first guides, [dict size $corridors] in their old corridor"
+note "repair: $changed_cells cells new, resized, moved or rewired, $changed_nets nets rerouted, [dict size $corridors] in their old guides"
 
 # DETAILED ROUTE AND ANTENNAS
 # Antenna misses get a diode beside the gate that misses, up to three rounds, each with a route.

@@ -5,10 +5,11 @@
 # besides antenna diodes. A "cap" net (a macro output over its capacitance limit) gets one point at
 # least 15 um along its route from the driver, a "path" net one every DRV_SPLIT_UM (550) of its
 # route, never within 100 um of the last point or of the load, and a "mid" net one point, the
-# nearest to the middle of its route that is 100 um or more from either end. Points lie in the cell rows, 8 um or more clear of a macro
-# and off placement blockages, so that legalization moves them little. DRV_OUT gets "NAME x y x y ..."
-# in database units, one line a net, with no point where none fits. Any net that is missing, has no
-# route, or whose load the route does not reach stops the script.
+# nearest to the middle of its route that is 100 um or more from either end. A point lies in the
+# cell rows, 8 um or more clear of a macro and off hard placement blockages, up to 25 um from the
+# route, so that legalization moves it little. DRV_OUT gets "NAME x y x y ..." in database units,
+# one line a net, with no point where none fits. Any net that is missing, has no route, or whose
+# load the route does not reach stops the script.
 import heapq
 import os
 import re
@@ -31,10 +32,13 @@ rows = []
 for row in block.getRows():
     b = row.getBBox()
     rows.append((b.xMin(), b.yMin(), b.xMax(), b.yMax()))
+# Hard placement blockages only: the soft ones keep global placement out of the channels' mouths,
+# and legalization may still put a cell there.
 blockages = []
 for blockage in block.getBlockages():
-    b = blockage.getBBox()
-    blockages.append((b.xMin(), b.yMin(), b.xMax(), b.yMax()))
+    if not blockage.isSoft():
+        b = blockage.getBBox()
+        blockages.append((b.xMin(), b.yMin(), b.xMax(), b.yMax()))
 
 
 def inside(p, box):
@@ -47,6 +51,19 @@ def placeable(p):
     if any(inside(p, box) for box in macros) or any(inside(p, box) for box in blockages):
         return False
     return any(x0 + 5000 <= p[0] <= x1 - 5000 and y0 <= p[1] <= y1 for x0, y0, x1, y1 in rows)
+
+
+def near_placeable(p):
+    """P, or the nearest placeable point up to 25 um from it (routes run close along the macros'
+    edges), or None."""
+    if placeable(p):
+        return p
+    for r in (2500, 5000, 10000, 15000, 20000, 25000):
+        for dx, dy in ((0, r), (0, -r), (r, 0), (-r, 0), (r, r), (r, -r), (-r, r), (-r, -r)):
+            q = (p[0] + dx, p[1] + dy)
+            if placeable(q):
+                return q
+    return None
 
 
 def def_routes(path, names):
@@ -181,23 +198,24 @@ with open(os.environ["DRV_OUT"], "w") as out:
             sys.exit(f"drv_split: net {name} has {len(drivers)} drivers and {len(loads)} loads")
         points, total = samples(route_path(routes[name], box(drivers[0]), box(loads[0])))
         splits = []
+        points = [(travelled, near_placeable(p)) for travelled, p in points]
         if kind == "cap":
             for travelled, p in points:
-                if travelled > 15000 and placeable(p):
+                if travelled > 15000 and p is not None:
                     splits.append(p)
                     break
         elif kind == "path":
             last = 0
             candidate = None
             for travelled, p in points:
-                if placeable(p) and travelled - last > 100000:
+                if p is not None and travelled - last > 100000:
                     candidate = (travelled, p)
                 if travelled - last > SPLIT and candidate is not None and total - candidate[0] > 100000:
                     splits.append(candidate[1])
                     last = candidate[0]
                     candidate = None
         elif kind == "mid":
-            placed = [(abs(travelled - total / 2), p) for travelled, p in points if placeable(p)
+            placed = [(abs(travelled - total / 2), p) for travelled, p in points if p is not None
                       and 100000 < travelled < total - 100000]
             if placed:
                 splits.append(min(placed)[1])
