@@ -16,7 +16,8 @@ source flow/scripts/eco_procs.tcl
 #     (drv_split.py), and its antenna diodes go with the load's part; with less slack, one buf_16 at
 #     the middle of the route, which halves the wire's delay for about a buffer's;
 #   - any other net gets its driver one drive strength up, or, at the family's largest, a buffer
-#     beside the driver that takes every load.
+#     beside the driver that takes every load; where that buffer is already there, the driver of
+#     the driver's slowest input goes one size up.
 # Then new and resized cells are legalized, the changed nets are routed again in their old guides,
 # antenna misses get diodes at the gates that miss (repair_antennas stopped with signal 11 in
 # setDiodeLoc on split nets in trial mb), and the database is written as drvROUND.odb. A round that finds nothing to repair, or that
@@ -141,17 +142,20 @@ proc bigger_master {master} {
 }
 
 set actions {}
+set input_drivers [dict create]
 set left {}
 set split_requests {}
 dict for {name kinds} $nets {
   set net [$block findNet $name]
   set driver ""
   set loads 0
+  set load_cells {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
       incr loads
+      lappend load_cells [[$iterm getInst] getName]
     }
   }
   if {$driver eq "" || [llength [$net getBTerms]] > 0} {
@@ -189,6 +193,34 @@ dict for {name kinds} $nets {
     lappend actions $name mid $summary
   } elseif {[bigger_master $master] ne ""} {
     lappend actions $name upsize $summary
+  } elseif {[llength $load_cells] > 0 && [llength [lsearch -all -inline -not -glob $load_cells drv_r*]] == 0} {
+    # A driver at its largest whose loads are already this stage's buffers: its own output is slow
+    # (a2111oi_4 gave 0.51 ns at ss into one buf_8), so the driver of its slowest input goes up a size.
+    set slowest ""
+    set slowest_slew 0
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $slowest_slew} {
+          set slowest_slew [get_property $pin slew_max]
+          set slowest $iterm
+        }
+      }
+    }
+    set input_driver ""
+    if {$slowest ne ""} {
+      foreach iterm [[$slowest getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set input_driver [$iterm getInst]
+        }
+      }
+    }
+    if {$input_driver ne "" && ![[$input_driver getMaster] isBlock] && [bigger_master [$input_driver getMaster]] ne ""} {
+      dict set input_drivers $name $input_driver
+      lappend actions $name input $summary
+    } else {
+      lappend left $name "no larger driver, already buffered, and no larger driver of its slowest input ($summary)"
+    }
   } elseif {$slack >= $min_slack} {
     lappend actions $name buffer $summary
   } else {
@@ -265,7 +297,7 @@ proc net_guides {net} {
 
 # Nets whose parts take the old net's guides, and the guides
 set corridors [dict create]
-set counts [dict create cap 0 path 0 mid 0 upsize 0 buffer 0 none 0]
+set counts [dict create cap 0 path 0 mid 0 upsize 0 input 0 buffer 0 none 0]
 foreach {name action summary} $actions {
   set net [$block findNet $name]
   set driver ""
@@ -313,6 +345,12 @@ foreach {name action summary} $actions {
         dict set corridors [$part getName] $guides
       }
       note "  $action, [expr {[llength $points] / 2}] buffers: $summary"
+    }
+    input {
+      set inst [dict get $input_drivers $name]
+      set bigger [bigger_master [$inst getMaster]]
+      note "  driver of the slowest input, [$inst getName], up to [$bigger getName]: $summary"
+      $inst swapMaster $bigger
     }
     upsize {
       set inst [$driver getInst]
