@@ -207,8 +207,10 @@ layer-rc: $(FLOW_BUILD)/eco.odb
 # slew limit, at macro outputs over their capacitance limit, and beside drivers at their family's
 # largest size, and the other drivers one size up; then an incremental route. The round after the
 # last, or one that finds nothing over DRV_SLEW_NS, writes drv.odb. R17's routed repair left 130
-# slew misses at ss and 2 capacitance misses here.
-DRV_ROUNDS ?= 3
+# slew misses at ss and 2 capacitance misses here. One round: in R18 the second round's detailed
+# route (16 cells changed, 38 nets rerouted) spent over 25 minutes on one worker in its third
+# iteration, and it was stopped.
+DRV_ROUNDS ?= 1
 DRV_ENV := DRV_ROUNDS=$(DRV_ROUNDS) DRV_SLEW_NS=0.485 DRV_SLACK_NS=0.3
 DRV_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/extract.tcl \
               flow/scripts/extract_report.tcl flow/scripts/eco_procs.tcl flow/scripts/drv.tcl \
