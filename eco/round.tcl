@@ -163,8 +163,14 @@ foreach {moves cells_per_repair} {sizeup,swap 2 buffer,split 4} {
     }
     set worst [sta::worst_slack -max]
     set total [sta::total_negative_slack -max]
-    repair_timing -setup -setup_margin $setup_margin -sequence $moves -max_passes $passes \
-      -max_repairs_per_pass 1 -repair_tns [expr {100.0 * $endpoints / $failing}] -skip_last_gasp
+    # In R18's second round the buffering moves stopped the session with RSZ-0074 (no global route
+    # to one of a net's two pins, on a net that the first round had rerouted); such a stop ends this
+    # kind of move for the round, and the cells it changed are legalized, routed and proved as any.
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence $moves -max_passes $passes \
+          -max_repairs_per_pass 1 -repair_tns [expr {100.0 * $endpoints / $failing}] -skip_last_gasp} error]} {
+      note $report_file "$moves, call $call: repair_timing stopped: $error"
+      break
+    }
     note $report_file [format "%s, call %d: %d of %d failing endpoints, worst %.3f to %.3f ns, total %.3f to %.3f ns" \
       $moves $call $endpoints $failing $worst [sta::worst_slack -max] $total [sta::total_negative_slack -max]]
     if {[sta::worst_slack -max] < $worst + 0.001 && [sta::total_negative_slack -max] < $total + 0.001} {
