@@ -17,7 +17,10 @@ ECO83_OPENROAD := openroad -no_init -no_splash -exit -threads $(ECO83_THREADS)
 ECO83_ROUNDS ?= 3
 ECO83_ROUTE_ITERATIONS ?= 64
 ECO83_ENV := FLOW_BUILD=$(ECO83_BUILD) FLOW_SDC=$(FLOW_SDC) CORE_CLK_PERIOD_NS=$(ECO83_PERIOD_NS)
-ECO83_ROUND_ENV := ECO_ROUNDS=$(ECO83_ROUNDS) ECO_CELL_BUDGET=1000 ECO_CELL_RESERVE=50 ECO_SETUP_MARGIN=0.05 \
+# The round's setup margin covers its estimate's optimism: the changed nets are timed on placement
+# estimates, and R17's first round read +0.056 ns on them and -0.043 ns extracted, R18's +0.060 and
+# -0.032.
+ECO83_ROUND_ENV := ECO_ROUNDS=$(ECO83_ROUNDS) ECO_CELL_BUDGET=1000 ECO_CELL_RESERVE=50 ECO_SETUP_MARGIN=0.15 \
                    ECO_ROUTE_ITERATIONS=$(ECO83_ROUTE_ITERATIONS)
 ECO83_INPUTS := $(FLOW_BUILD)/final.odb $(FLOW_SDC) $(VIEWS) flow/settings.tcl flow/scripts/load.tcl \
                 flow/scripts/extract.tcl flow/scripts/eco_procs.tcl eco/round.tcl

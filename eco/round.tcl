@@ -148,7 +148,11 @@ global_route -start_incremental
 # because legalization may also move it.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set passes 5
-foreach {moves cells_per_repair} {sizeup,swap 2 buffer,split 4} {
+# Sizing and pin swaps only. In R18's second round the buffering moves stopped with RSZ-0074 (no
+# global route to one of a net's two pins, on a net that the first round had rerouted) and left a
+# partial edit that read -0.384 ns on 23 endpoints; sizing alone met each round's estimate in R17
+# and R18.
+foreach {moves cells_per_repair} {sizeup,swap 2} {
   for {set call 1} {$call <= 40} {incr call} {
     set failing [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
       -endpoint_path_count 1]]
