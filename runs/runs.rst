@@ -184,6 +184,15 @@ default.
      - 0
      - 0 router violations, DRC and LVS clean at 80 MHz
      - 488,067
+   * - R18
+     - one ``make signoff`` from an empty build folder (c4a81b1, moved on to f06f1a3 before the new stage and restarted there; pending row updated before the sign-off): electrical repair of the routed database (``make drv``, one round, 201 cells); 83 MHz rounds sizing only, 0.15 ns margin (aed105b, ``make signoff-eco83`` after the buffering moves stopped with RSZ-0074)
+     - both databases signed off to SIGNOFF OPEN (electrical and the die-area goal)
+     - +0.083 at 80 MHz; +0.096 at 83 MHz after two rounds (117 cells)
+     - 0
+     - met (+0.120)
+     - 0
+     - 0 router violations, DRC and LVS clean at 80 MHz; slew misses at ss 130 to 17, capacitance 2 to 1
+     - 488,750
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 
@@ -206,4 +215,5 @@ Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r15_routed_repair_trials.rst <r15_routed_repair_trials.rst>`_,
 `r16_routed_repair_run.rst <r16_routed_repair_run.rst>`_,
 `r17_fitted_parasitics.rst <r17_fitted_parasitics.rst>`_,
+`r18_electrical_repair.rst <r18_electrical_repair.rst>`_,
 `b01_first_bench.rst <b01_first_bench.rst>`_.
