@@ -23,7 +23,7 @@ ECO83_ENV := FLOW_BUILD=$(ECO83_BUILD) FLOW_SDC=$(FLOW_SDC) CORE_CLK_PERIOD_NS=$
 ECO83_ROUND_ENV := ECO_ROUNDS=$(ECO83_ROUNDS) ECO_CELL_BUDGET=1000 ECO_CELL_RESERVE=50 ECO_SETUP_MARGIN=0.15 \
                    ECO_ROUTE_ITERATIONS=$(ECO83_ROUTE_ITERATIONS)
 ECO83_INPUTS := $(FLOW_BUILD)/final.odb $(FLOW_SDC) $(VIEWS) flow/settings.tcl flow/scripts/load.tcl \
-                flow/scripts/extract.tcl flow/scripts/eco_procs.tcl eco/round.tcl
+                flow/scripts/extract.tcl flow/scripts/eco_procs.tcl flow/scripts/drv_procs.tcl eco/round.tcl
 
 $(ECO83_BUILD)/final.odb: $(ECO83_INPUTS)
 	rm -rf $(ECO83_BUILD)

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/eco_procs.tcl
+source flow/scripts/drv_procs.tcl
 set started [clock seconds]
 # The database has its clock tree, so the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
@@ -181,6 +182,17 @@ foreach {moves cells_per_repair} {sizeup,swap 2} {
       break
     }
   }
+}
+
+# SLEW REPAIR BY SIZING
+# A cell that the setup repair sizes up loads the drivers of its inputs: R18's two rounds left 21
+# slew misses at ss where the 80 MHz database had 17. Every net with a pin over 0.485 ns on these
+# parasitics gets its driver a size up, three passes at most (size_up_slow_drivers in
+# flow/scripts/drv_procs.tcl); the cells count against the budget like any.
+lassign [size_up_slow_drivers 0.485 3] sized slew_left
+note $report_file "slew repair: [llength $sized] drivers sized up ([join $sized {, }]), [dict size $slew_left] nets left"
+dict for {name reason} $slew_left {
+  note $report_file "  slew left: $name, $reason"
 }
 
 note_time $report_file "repair done"

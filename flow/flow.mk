@@ -209,12 +209,14 @@ layer-rc: $(FLOW_BUILD)/eco.odb
 # last, or one that finds nothing over DRV_SLEW_NS, writes drv.odb. R17's routed repair left 130
 # slew misses at ss and 2 capacitance misses here. One round: in R18 the second round's detailed
 # route (16 cells changed, 38 nets rerouted) spent over 25 minutes on one worker in its third
-# iteration, and it was stopped.
+# iteration, and it was stopped. Within the round the selection is made again after the edits, up
+# to DRV_PASSES times, so that the drivers of the cells that it sizes up are sized too, and a
+# macro output counts from 95% of the read-data pins' 0.02756 pF limit.
 DRV_ROUNDS ?= 1
-DRV_ENV := DRV_ROUNDS=$(DRV_ROUNDS) DRV_SLEW_NS=0.485 DRV_SLACK_NS=0.3
+DRV_ENV := DRV_ROUNDS=$(DRV_ROUNDS) DRV_SLEW_NS=0.485 DRV_SLACK_NS=0.3 DRV_PASSES=3 DRV_MACRO_CAP_PF=0.0262
 DRV_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_SDC) flow/settings.tcl flow/scripts/load.tcl flow/scripts/extract.tcl \
-              flow/scripts/extract_report.tcl flow/scripts/eco_procs.tcl flow/scripts/drv.tcl \
-              flow/scripts/drv_split.py $(FLOW_BUILD)/eco.setting
+              flow/scripts/extract_report.tcl flow/scripts/eco_procs.tcl flow/scripts/drv_procs.tcl \
+              flow/scripts/drv.tcl flow/scripts/drv_split.py $(FLOW_BUILD)/eco.setting
 $(eval $(call content_stamp,drv,$(DRV_INPUTS)))
 
 $(FLOW_BUILD)/drv.odb: $(FLOW_BUILD)/drv.inputs

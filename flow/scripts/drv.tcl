@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/eco_procs.tcl
+source flow/scripts/drv_procs.tcl
 # ELECTRICAL REPAIR OF THE ROUTED DATABASE, ONE ROUND
 # The routed repair (eco.tcl) resizes drivers on extracted parasitics but never buffers a routed
 # wire, since the resizer plans buffers on straight Steiner trees that the macros' detours do not
@@ -18,16 +19,28 @@ source flow/scripts/eco_procs.tcl
 #   - any other net gets its driver one drive strength up, or, at the family's largest, a buffer
 #     beside the driver that takes every load; where that buffer is already there, the driver of
 #     the driver's slowest input goes one size up.
+# A macro output counts as over its limit from DRV_MACRO_CAP_PF (under the read-data pins' 0.02756 pF,
+# since rerouting a neighbour's nets took one from under it to 0.02861 pF in R18).
+# A larger cell loads the drivers of its own inputs: in R18 three o21ai_0 and a2111oi_4 outputs went
+# from 0.36 to 0.41 ns to 0.51 to 0.63 ns when their loads were sized up. So the selection is made
+# again after the edits, up to DRV_PASSES times, on the same parasitics (a sized cell keeps its
+# wires), leaving out the nets that this round split or buffered, whose parasitics no longer hold;
+# a later pass only sizes cells or puts a buffer at a driver.
 # Then new and resized cells are legalized, the changed nets are routed again in their old guides,
 # antenna misses get diodes at the gates that miss (repair_antennas stopped with signal 11 in
-# setDiodeLoc on split nets in trial mb), and the database is written as drvROUND.odb. A round that finds nothing to repair, or that
-# comes after DRV_ROUNDS, writes drv.odb unchanged. reports/drv.txt lists each round's nets and
-# actions.
+# setDiodeLoc on split nets in trial mb), and the nets that a diode changes keep their guides too
+# (in R18 two such nets took the incremental global route's new guides and doubled their wire, to
+# 0.51 and 0.61 ns). The database is written as drvROUND.odb. A round that finds nothing to
+# repair, or that comes after DRV_ROUNDS, writes drv.odb unchanged. reports/drv.txt lists each
+# round's nets and actions. On R18's routed repair (trial s14 t1) one round so left no slew or
+# capacitance miss at ss or ff on its own extraction, at +0.088 ns of setup.
 set ::clock_tree_built 1
 set round $::env(DRV_ROUND)
 set rounds $::env(DRV_ROUNDS)
 set select_slew $::env(DRV_SLEW_NS)
 set min_slack $::env(DRV_SLACK_NS)
+set macro_cap $::env(DRV_MACRO_CAP_PF)
+set passes $::env(DRV_PASSES)
 set iterations $::env(ECO_ROUTE_ITERATIONS)
 if {$round == 1} {
   set input eco
@@ -65,169 +78,139 @@ note "\nROUND $round on $input.odb, extracted ($parasitics)"
 note_state "BEFORE"
 
 # SELECTION
-# Pins over the selection slew (set for the report only) or over their capacitance limit
-# report_check_types gives names with plain brackets, the antenna report escaped ones (ESCAPED 1)
-proc odb_iterm {pin {escaped 0}} {
-  set slash [string last / $pin]
-  set name [string range $pin 0 [expr {$slash - 1}]]
-  if {!$escaped} {
-    set name [string map {[ \\[ ] \\]} $name]
-  }
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance for pin $pin"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "no pin $pin"
-  }
-  return $iterm
-}
-# The net on a pin of a cell or on a port
-proc pin_net {pin} {
-  if {[string first / $pin] < 0} {
-    set bterm [[ord::get_db_block] findBTerm $pin]
-    if {$bterm eq "NULL"} {
-      error "no port $pin"
-    }
-    return [$bterm getNet]
-  }
-  return [[odb_iterm $pin] getNet]
-}
-proc violators {check} {
-  global flow_build
-  set file $flow_build/reports/drv_check.txt
-  report_check_types $check -violators > $file
-  set stream [open $file r]
-  set text [read $stream]
-  close $stream
-  set found {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.e+-]+\s+([0-9.e+-]+)\s+-?[0-9.e+-]+ \(VIOLATED\)} $line -> pin value]} {
-      lappend found $pin $value
-    } elseif {[string match *VIOLATED* $line]} {
-      error "unparsed line of report_check_types $check: $line"
+# Nets with a pin over the selection slew (set for the report only) or over its capacitance limit,
+# and macro outputs over DRV_MACRO_CAP_PF, less the nets named in SKIP
+proc select_nets {skip} {
+  global select_slew macro_cap
+  set nets [dict create]
+  set_max_transition $select_slew [current_design]
+  foreach {pin value} [violators -max_slew] {
+    set name [[pin_net $pin] getName]
+    if {![dict exists $skip $name]} {
+      dict set nets $name slew 1
     }
   }
-  return $found
-}
-set_max_transition $select_slew [current_design]
-set nets [dict create]
-foreach {pin value} [violators -max_slew] {
-  dict set nets [[pin_net $pin] getName] slew 1
-}
-set_max_transition 0.5 [current_design]
-foreach {pin value} [violators -max_capacitance] {
-  dict set nets [[pin_net $pin] getName] cap 1
+  set_max_transition 0.5 [current_design]
+  foreach {pin value} [violators -max_capacitance] {
+    set name [[pin_net $pin] getName]
+    if {![dict exists $skip $name]} {
+      dict set nets $name cap 1
+    }
+  }
+  # The design limit is the smaller of this and a pin's own; 100 pF gives every pin its own again.
+  set_max_capacitance $macro_cap [current_design]
+  foreach {pin value} [violators -max_capacitance] {
+    if {[string first / $pin] < 0} {
+      continue
+    }
+    set iterm [odb_iterm $pin]
+    set name [[$iterm getNet] getName]
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal] && ![dict exists $skip $name]} {
+      dict set nets $name cap 1
+    }
+  }
+  set_max_capacitance 100 [current_design]
+  return $nets
 }
 
-# Next drive strength of a master's family, or "" at the largest
-proc bigger_master {master} {
-  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [$master getName] -> family size]} {
-    return ""
-  }
-  set best ""
-  set best_size 1000
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> candidate_size]
-          && $candidate_size > $size && $candidate_size < $best_size
-          && [llength [get_lib_cells -quiet */[$candidate getName]]] > 0} {
-        set best $candidate
-        set best_size $candidate_size
+# Each selected net's action, into the lists ACTIONS (net, action, summary), LEFT (net, reason) and
+# SPLIT_REQUESTS (net, kind), and INPUT_DRIVERS (net to the cell to size). A pass after the first
+# does not split routes: a net that would need it is sized or left to the next round.
+proc classify {nets pass} {
+  global actions left split_requests input_drivers min_slack
+  set block [ord::get_db_block]
+  dict for {name kinds} $nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads 0
+    set load_cells {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+        lappend load_cells [[$iterm getInst] getName]
       }
     }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      lappend left $name "driven by or driving a port"
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend left $name "clock net, left to the tree"
+      continue
+    }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set driver_pin [sta::find_pin $driver_name]
+    set driver_slew [get_property $driver_pin slew_max]
+    set slack [get_property $driver_pin slack_max]
+    set worst_slew 0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+    set master [[$driver getInst] getMaster]
+    set summary [format "%s: driver %s (%s), %d loads, slew %.3f at the driver and %.3f worst, slack %.3f" \
+      $name $driver_name [$master getName] $loads $driver_slew $worst_slew $slack]
+    set split ""
+    if {[$master isBlock]} {
+      if {$loads == 1} {
+        set split cap
+      } else {
+        lappend left $name "macro output with $loads loads ($summary)"
+        continue
+      }
+    } elseif {$worst_slew - $driver_slew > 0.1 && $loads == 1} {
+      set split [expr {$slack >= $min_slack ? "path" : "mid"}]
+    }
+    if {$split ne "" && $pass == 1} {
+      lappend split_requests $name $split
+      lappend actions $name $split $summary
+    } elseif {$split eq "cap"} {
+      lappend left $name "macro output, left to the next round's split ($summary)"
+    } elseif {[bigger_master $master] ne ""} {
+      lappend actions $name upsize $summary
+    } elseif {$split ne ""} {
+      lappend left $name "wire over 0.1 ns and no larger driver, left to the next round's split ($summary)"
+    } elseif {[llength $load_cells] > 0 && [llength [lsearch -all -inline -not -glob $load_cells drv_r*]] == 0} {
+      # A driver at its largest whose loads are already this stage's buffers: its own output is slow
+      # (a2111oi_4 gave 0.51 ns at ss into one buf_8), so the driver of its slowest input goes up a size.
+      set slowest ""
+      set slowest_slew 0
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if {[get_property $pin slew_max] > $slowest_slew} {
+            set slowest_slew [get_property $pin slew_max]
+            set slowest $iterm
+          }
+        }
+      }
+      set input_driver ""
+      if {$slowest ne ""} {
+        set input_driver [net_driver [$slowest getNet]]
+      }
+      if {$input_driver ne "" && ![[[$input_driver getInst] getMaster] isBlock]
+          && [bigger_master [[$input_driver getInst] getMaster]] ne ""} {
+        dict set input_drivers $name [$input_driver getInst]
+        lappend actions $name input $summary
+      } else {
+        lappend left $name "no larger driver, already buffered, and no larger driver of its slowest input ($summary)"
+      }
+    } elseif {$slack >= $min_slack} {
+      lappend actions $name buffer $summary
+    } else {
+      lappend left $name "no larger driver and slack under $min_slack ns ($summary)"
+    }
   }
-  return $best
 }
 
 set actions {}
 set input_drivers [dict create]
 set left {}
 set split_requests {}
-dict for {name kinds} $nets {
-  set net [$block findNet $name]
-  set driver ""
-  set loads 0
-  set load_cells {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-      incr loads
-      lappend load_cells [[$iterm getInst] getName]
-    }
-  }
-  if {$driver eq "" || [llength [$net getBTerms]] > 0} {
-    lappend left $name "driven by or driving a port"
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend left $name "clock net, left to the tree"
-    continue
-  }
-  set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  set driver_pin [sta::find_pin $driver_name]
-  set driver_slew [get_property $driver_pin slew_max]
-  set slack [get_property $driver_pin slack_max]
-  set worst_slew 0
-  foreach iterm [$net getITerms] {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
-  }
-  set master [[$driver getInst] getMaster]
-  set summary [format "%s: driver %s (%s), %d loads, slew %.3f at the driver and %.3f worst, slack %.3f" \
-    $name $driver_name [$master getName] $loads $driver_slew $worst_slew $slack]
-  if {[$master isBlock]} {
-    if {$loads == 1} {
-      lappend split_requests $name cap
-      lappend actions $name cap $summary
-    } else {
-      lappend left $name "macro output with $loads loads ($summary)"
-    }
-  } elseif {$worst_slew - $driver_slew > 0.1 && $loads == 1 && $slack >= $min_slack} {
-    lappend split_requests $name path
-    lappend actions $name path $summary
-  } elseif {$worst_slew - $driver_slew > 0.1 && $loads == 1} {
-    lappend split_requests $name mid
-    lappend actions $name mid $summary
-  } elseif {[bigger_master $master] ne ""} {
-    lappend actions $name upsize $summary
-  } elseif {[llength $load_cells] > 0 && [llength [lsearch -all -inline -not -glob $load_cells drv_r*]] == 0} {
-    # A driver at its largest whose loads are already this stage's buffers: its own output is slow
-    # (a2111oi_4 gave 0.51 ns at ss into one buf_8), so the driver of its slowest input goes up a size.
-    set slowest ""
-    set slowest_slew 0
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin slew_max] > $slowest_slew} {
-          set slowest_slew [get_property $pin slew_max]
-          set slowest $iterm
-        }
-      }
-    }
-    set input_driver ""
-    if {$slowest ne ""} {
-      foreach iterm [[$slowest getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set input_driver [$iterm getInst]
-        }
-      }
-    }
-    if {$input_driver ne "" && ![[$input_driver getMaster] isBlock] && [bigger_master [$input_driver getMaster]] ne ""} {
-      dict set input_drivers $name $input_driver
-      lappend actions $name input $summary
-    } else {
-      lappend left $name "no larger driver, already buffered, and no larger driver of its slowest input ($summary)"
-    }
-  } elseif {$slack >= $min_slack} {
-    lappend actions $name buffer $summary
-  } else {
-    lappend left $name "no larger driver and slack under $min_slack ns ($summary)"
-  }
-}
-note "selected: [dict size $nets] nets with a pin over $select_slew ns or over its capacitance limit"
+classify [select_nets {}] 1
+note "pass 1: [expr {[llength $actions] / 3}] nets to repair, [expr {[llength $left] / 2}] left, from the nets with a pin over $select_slew ns or over its capacitance limit"
 foreach {name reason} $left {
   note "  left: $name, $reason"
 }
@@ -295,87 +278,115 @@ proc net_guides {net} {
   return $guides
 }
 
-# Nets whose parts take the old net's guides, and the guides
+# Nets whose parts take the old net's guides, and the guides; nets whose parasitics the edits made
+# stale; counts of the actions
 set corridors [dict create]
+set stale [dict create]
 set counts [dict create cap 0 path 0 mid 0 upsize 0 input 0 buffer 0 none 0]
-foreach {name action summary} $actions {
-  set net [$block findNet $name]
-  set driver ""
-  set load ""
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
-      lappend diodes $iterm
-    } else {
-      lappend load $iterm
+proc apply_actions {actions} {
+  global split_points split_masters diode_master buffer_master corridors stale counts input_drivers
+  set block [ord::get_db_block]
+  foreach {name action summary} $actions {
+    set net [$block findNet $name]
+    set driver ""
+    set load ""
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes $iterm
+      } else {
+        lappend load $iterm
+      }
     }
-  }
-  if {$action in {cap path mid}} {
-    set points [dict get $split_points $name]
-    if {[llength $points] == 0} {
-      # no place on the route: a larger driver if there is one
-      set action [expr {[bigger_master [[$driver getInst] getMaster]] ne "" ? "upsize" : "none"}]
+    if {$action in {cap path mid}} {
+      set points [dict get $split_points $name]
+      if {[llength $points] == 0} {
+        # no place on the route: a larger driver if there is one
+        set action [expr {[bigger_master [[$driver getInst] getMaster]] ne "" ? "upsize" : "none"}]
+      }
     }
-  }
-  switch $action {
-    cap - path - mid {
-      set guides [net_guides $net]
-      set load [lindex $load 0]
-      $load disconnect
-      set parts [list $net]
-      set driven $net
-      foreach {x y} $points {
-        set inst [new_cell [dict get $split_masters $action] $x $y]
-        [$inst findITerm A] connect $driven
-        if {$action eq "cap"} {
-          [[new_cell $diode_master $x $y] findITerm DIODE] connect $driven
+    switch $action {
+      cap - path - mid {
+        set guides [net_guides $net]
+        set load [lindex $load 0]
+        $load disconnect
+        set parts [list $net]
+        set driven $net
+        foreach {x y} $points {
+          set inst [new_cell [dict get $split_masters $action] $x $y]
+          [$inst findITerm A] connect $driven
+          if {$action eq "cap"} {
+            [[new_cell $diode_master $x $y] findITerm DIODE] connect $driven
+          }
+          set driven [new_net]
+          [$inst findITerm X] connect $driven
+          lappend parts $driven
         }
+        $load connect $driven
+        foreach diode $diodes {
+          $diode disconnect
+          $diode connect $driven
+        }
+        foreach part $parts {
+          dict set corridors [$part getName] $guides
+          dict set stale [$part getName] 1
+        }
+        note "  $action, [expr {[llength $points] / 2}] buffers: $summary"
+      }
+      input {
+        set inst [dict get $input_drivers $name]
+        set bigger [bigger_master [$inst getMaster]]
+        note "  driver of the slowest input, [$inst getName], up to [$bigger getName]: $summary"
+        $inst swapMaster $bigger
+      }
+      upsize {
+        set inst [$driver getInst]
+        set bigger [bigger_master [$inst getMaster]]
+        note "  upsize to [$bigger getName]: $summary"
+        $inst swapMaster $bigger
+      }
+      buffer {
+        set location [[$driver getInst] getLocation]
+        set inst [new_cell $buffer_master {*}$location]
         set driven [new_net]
+        dict set corridors [$driven getName] [net_guides $net]
+        foreach iterm [concat $load $diodes] {
+          $iterm disconnect
+          $iterm connect $driven
+        }
+        [$inst findITerm A] connect $net
         [$inst findITerm X] connect $driven
-        lappend parts $driven
+        dict set stale [$net getName] 1
+        dict set stale [$driven getName] 1
+        note "  buffer at the driver: $summary"
       }
-      $load connect $driven
-      foreach diode $diodes {
-        $diode disconnect
-        $diode connect $driven
+      none {
+        note "  left, no place on the route and no larger driver: $summary"
       }
-      foreach part $parts {
-        dict set corridors [$part getName] $guides
-      }
-      note "  $action, [expr {[llength $points] / 2}] buffers: $summary"
     }
-    input {
-      set inst [dict get $input_drivers $name]
-      set bigger [bigger_master [$inst getMaster]]
-      note "  driver of the slowest input, [$inst getName], up to [$bigger getName]: $summary"
-      $inst swapMaster $bigger
-    }
-    upsize {
-      set inst [$driver getInst]
-      set bigger [bigger_master [$inst getMaster]]
-      note "  upsize to [$bigger getName]: $summary"
-      $inst swapMaster $bigger
-    }
-    buffer {
-      set location [[$driver getInst] getLocation]
-      set inst [new_cell $buffer_master {*}$location]
-      set driven [new_net]
-      dict set corridors [$driven getName] [net_guides $net]
-      foreach iterm [concat $load $diodes] {
-        $iterm disconnect
-        $iterm connect $driven
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $driven
-      note "  buffer at the driver: $summary"
-    }
-    none {
-      note "  left, no place on the route and no larger driver: $summary"
-    }
+    dict incr counts $action
   }
-  dict incr counts $action
+}
+
+apply_actions $actions
+# Later passes on the same parasitics, after the edits of the ones before
+for {set pass 2} {$pass <= $passes} {incr pass} {
+  set actions {}
+  set input_drivers [dict create]
+  set left {}
+  set split_requests {}
+  note_state "AFTER PASS [expr {$pass - 1}], SPLIT AND BUFFERED NETS WITHOUT PARASITICS"
+  classify [select_nets $stale] $pass
+  note "pass $pass: [expr {[llength $actions] / 3}] nets to repair, [expr {[llength $left] / 2}] left"
+  foreach {name reason} $left {
+    note "  left: $name, $reason"
+  }
+  if {[llength $actions] == 0} {
+    break
+  }
+  apply_actions $actions
 }
 global_connect
 note "actions: $counts"
@@ -393,29 +404,35 @@ global_route -end_incremental -allow_congestion
 # to 2.3 mm and 1.7 ns of slew), and in the second, boxes over the pins of the 37 nets that detoured
 # left the detailed route at 5 violations after 54 iterations.
 set corridors [dict merge $first_guides $corridors]
-set grid [$block getGCellGrid]
-set xs [$grid getGridX]
-set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
-set tech [ord::get_db_tech]
-dict for {name guides} $corridors {
-  set net [$block findNet $name]
-  $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via x0 y0 x1 y1
-    set rect [odb::Rect]
-    $rect init $x0 $y0 $x1 $y1
-    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
-  }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set rect [odb::Rect]
-    $rect init [expr {[$box xMin] - 5 * $pitch}] [expr {[$box yMin] - 5 * $pitch}] \
-      [expr {[$box xMax] + 5 * $pitch}] [expr {[$box yMax] + 5 * $pitch}]
-    foreach layer [list $signal_bottom_layer met2 met3 $signal_top_layer] {
-      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect 0
+# Guides of each named net from the saved list, with the boxes round its cells
+proc apply_corridors {corridors} {
+  global signal_bottom_layer signal_top_layer
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set tech [ord::get_db_tech]
+  dict for {name guides} $corridors {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+    }
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set rect [odb::Rect]
+      $rect init [expr {[$box xMin] - 5 * $pitch}] [expr {[$box yMin] - 5 * $pitch}] \
+        [expr {[$box xMax] + 5 * $pitch}] [expr {[$box yMax] + 5 * $pitch}]
+      foreach layer [list $signal_bottom_layer met2 met3 $signal_top_layer] {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect 0
+      }
     }
   }
 }
+apply_corridors $corridors
 note "repair: $changed_cells cells new, resized, moved or rewired, $changed_nets nets rerouted, [dict size $corridors] in their old guides"
 
 # DETAILED ROUTE AND ANTENNAS
@@ -450,7 +467,10 @@ proc add_antenna_diodes {report} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   unroute_changed $before
+  set saved [unwired_net_guides]
   global_route -end_incremental -allow_congestion
+  apply_corridors $saved
+  note "  [dict size $saved] nets rerouted for the diodes, in their guides before"
   return [dict size $missing]
 }
 
