@@ -193,6 +193,15 @@ default.
      - 0
      - 0 router violations, DRC and LVS clean at 80 MHz; slew misses at ss 130 to 17, capacitance 2 to 1
      - 488,750
+   * - R19
+     - one ``make signoff`` from an empty build folder at 9b02e32, the clone unchanged: the electrical repair selects again after its edits (three passes), counts macro outputs from 95% of their limit and keeps the guides of nets that antenna diodes change (209 cells); each 83 MHz round sizes up drivers over 0.485 ns after its setup repair
+     - both databases signed off to SIGNOFF OPEN on the die-area goal alone
+     - +0.088 at 80 MHz; +0.101 at 83 MHz after three rounds (128 cells)
+     - 0
+     - met (+0.120)
+     - 0
+     - 0 router violations, DRC and LVS clean on both; no slew, capacitance or fanout miss (worst slew 0.493 ns at ss)
+     - 488,783
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 
@@ -216,4 +225,5 @@ Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r16_routed_repair_run.rst <r16_routed_repair_run.rst>`_,
 `r17_fitted_parasitics.rst <r17_fitted_parasitics.rst>`_,
 `r18_electrical_repair.rst <r18_electrical_repair.rst>`_,
+`r19_electrical_closure.rst <r19_electrical_closure.rst>`_,
 `b01_first_bench.rst <b01_first_bench.rst>`_.

@@ -6,20 +6,20 @@ bintulu_hae,bench_frees_per_pass,256
 bintulu_hae,bench_op_interval_cycles,2
 bintulu_hae,bench_sweep_bank_conflicts,328
 bintulu_hae,bench_sweep_pass_cycles,16718
-bintulu_hae,cell_area_um2,488750
+bintulu_hae,cell_area_um2,488783
 bintulu_hae,core_area_um2,3.35715e+06
 bintulu_hae,die_area_um2,3.4363e+06
 bintulu_hae,excepted_endpoints,2236
 bintulu_hae,exceptions,28
-bintulu_hae,hold_slack_ns,0.11974
+bintulu_hae,hold_slack_ns,0.120426
 bintulu_hae,max_delays_ns,10
 bintulu_hae,period_ns,12.5
-bintulu_hae,power_mw,84.1209
-bintulu_hae,setup_slack_ns,0.083357
+bintulu_hae,power_mw,84.1195
+bintulu_hae,setup_slack_ns,0.08779
 bintulu_hae,sweep_pass_base_cycles,16390
 bintulu_hae,synth_cells,34825
 bintulu_hae,timed_endpoints,29614
-bintulu_hae,wire_length_um,3.11446e+06
+bintulu_hae,wire_length_um,3.11368e+06
 bintulu_hae_eco83,bench_bin_classes_filled,72
 bintulu_hae_eco83,bench_cycles,91049
 bintulu_hae_eco83,bench_free_interval_cycles,64.043
@@ -27,18 +27,18 @@ bintulu_hae_eco83,bench_frees_per_pass,256
 bintulu_hae_eco83,bench_op_interval_cycles,2
 bintulu_hae_eco83,bench_sweep_bank_conflicts,328
 bintulu_hae_eco83,bench_sweep_pass_cycles,16718
-bintulu_hae_eco83,cell_area_um2,489067
+bintulu_hae_eco83,cell_area_um2,489124
 bintulu_hae_eco83,core_area_um2,3.35715e+06
 bintulu_hae_eco83,die_area_um2,3.4363e+06
-bintulu_hae_eco83,eco_changed_cells,117
+bintulu_hae_eco83,eco_changed_cells,128
 bintulu_hae_eco83,excepted_endpoints,2236
 bintulu_hae_eco83,exceptions,28
-bintulu_hae_eco83,hold_slack_ns,0.119908
+bintulu_hae_eco83,hold_slack_ns,0.120364
 bintulu_hae_eco83,max_delays_ns,10
 bintulu_hae_eco83,period_ns,12.048
-bintulu_hae_eco83,power_mw,85.9639
-bintulu_hae_eco83,setup_slack_ns,0.096247
+bintulu_hae_eco83,power_mw,85.963
+bintulu_hae_eco83,setup_slack_ns,0.100518
 bintulu_hae_eco83,sweep_pass_base_cycles,16390
 bintulu_hae_eco83,synth_cells,34825
 bintulu_hae_eco83,timed_endpoints,29614
-bintulu_hae_eco83,wire_length_um,3.11482e+06
+bintulu_hae_eco83,wire_length_um,3.11393e+06
