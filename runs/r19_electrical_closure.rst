@@ -257,16 +257,40 @@ bounded by ``set_max_delay`` without clock latency, which no Liberty arc
 carries; the integration notes give the margin. R18's record named only
 ``core_rst_n``, the largest; ``presetn`` missed there too.
 
+Trial after the run
+-------------------
+
+Trial s14 t3 ran the stage's variant of trial t1b, routed, on this run's
+eco.odb (12 threads, 01:56 to 02:20): new buffers' nets timed after the edit,
+inverting drivers at their family's largest replaced by their non-inverting
+twin and an inverter of their strength, and boxes round a macro's pin, not
+round the whole macro, in the rerouted nets' guides. It is not in the stage,
+and this run's databases do not contain it.
+
+.. code-block:: text
+
+   pass 1: 90 nets; pass 2: 4; pass 3: none
+   actions: cap 3 path 5 mid 2 upsize 70 input 0 invert 12 buffer 2 none 0
+   repair: 221 cells new, resized, moved or rewired, 478 nets rerouted
+   detailed route:   3670 716 521 203 112 70 7 0, the seventh iteration 9.75 minutes on one worker (7.0 GB peak)
+   antenna pass 1: diodes at 1 gate, 1 net rerouted in its guides; 6 0
+   extracted: setup +0.089 ns, hold +0.121 ns, no slew or capacitance miss;
+     worst slew at ss 0.49 ns (u_sweeper.u_bank2.read_data0[20] SCD), 4 nets over 0.485 ns (6 in this run)
+
+So the twin-and-inverter action takes ``_40670_`` off the worst pin, but the
+worst slew stays within about 0.01 ns of the limit, on another net. The boxes
+round whole macros were not what held one worker for minutes: with boxes round
+the pins alone an iteration still took 9.75 minutes on one worker.
+
 Next
 ----
 
 - ``_40670_/Y`` stands at 0.493 ns against 0.5 ns. The twin-and-inverter
-  action of trial t1b (kept out of the stage) would take it, and the other
-  slow inverting drivers at their largest, well under the limit; it needs a
-  routed trial.
-- The one-worker iterations of the detailed route: trial t1 gave boxes round
-  whole macros to three read-data nets as part of their guides; a box round
-  the macro's pin alone is the first thing to try.
+  action (trial t3) takes it off, but leaves another pin at 0.49 ns; a wider
+  selection margin, with its cost in cells, is the next thing to judge.
+- The one-worker iterations of the detailed route remain unexplained (trial
+  t3 rules out the boxes round whole macros); the worker's tile is to be found
+  from the router's own debug output.
 - The guide loop of drv.tcl repeats restore_guides in eco_procs.tcl (the
   ``duplicates`` tool lists it); one procedure would serve both at the price
   of running the routed repair again.

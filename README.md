@@ -82,12 +82,14 @@ What is open:
 - The slew margin is thin at one pin: `_40670_/Y`, an `a2111oi_4` that is
   slow at ss whatever it drives, reads 0.493 ns against 0.5 ns on both
   databases, into a buffer beside it. Sizing the driver of its slowest input
-  did not move it (record of run R19); replacing it by its non-inverting twin
-  with an inverter was tried on the selection only, not routed.
+  did not move it; replacing it by its non-inverting twin with an inverter
+  (a routed trial after R19, not in the flow) left another pin at 0.49 ns
+  (record of run R19).
 - The detailed routes of the electrical repair and of the 83 MHz rounds spend
   minutes on one worker in some iterations (8.5 minutes in one iteration of
   the electrical repair; 4.5 minutes in two of a trial's 83 MHz round); the
-  cause was not found.
+  cause was not found, and a trial ruled out the guide boxes round whole
+  macros.
 
 The hand-off views of both databases were built from R19 (`make handoff` at
 9b02e32) and read back by `make handoff-check`, which also failed its bad
