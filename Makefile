@@ -2,7 +2,7 @@ CONFIG := signoff/bintulu_hae.toml
 CONFIG_ECO := signoff/bintulu_hae_eco83.toml
 JOBS ?= 8
 
-.PHONY: help ci function early check-floorplan signoff own-checks handoff model clean
+.PHONY: help ci function early check-floorplan signoff own-checks own-checks-eco83 handoff model clean
 
 help:
 	@echo "make ci          checks that CI runs: function, flow to global placement, early sign-off, floorplan check"
@@ -36,6 +36,10 @@ signoff: gds
 
 own-checks:
 	FLOW_BUILD=$(FLOW_BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) tests/own_checks.sh
+
+own-checks-eco83:
+	FLOW_BUILD=$(ECO83_BUILD) SIGNOFF_OUT=$(ECO83_SIGNOFF_OUT) OWN_CHECKS_DIR=build/own_checks_eco83 \
+	  CORE_CLK_PERIOD_NS=$(ECO83_PERIOD_NS) tests/own_checks.sh
 
 # HAND-OFF VIEWS
 # For each database, in its own folder under build/handoff: the GDS with the macros merged, the

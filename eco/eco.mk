@@ -59,12 +59,9 @@ eco83: $(ECO83_BUILD)/final.odb
 	  $(ECO83_BUILD)/final.gds
 
 # SIGN-OFF AT 83 MHZ
-# The whole run, then the insertion-delay check on its slow-corner parasitics.
+# The whole run, then the own checks on the ECO database and its slow-corner parasitics.
 signoff-eco83: eco83
 	@status=0; \
 	signoff run $(CONFIG_ECO) -j $(ECO83_THREADS) --out $(ECO83_SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) || status=1; \
-	CHECK_DB=$(ECO83_BUILD)/final.odb CHECK_SPEF=$(ECO83_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  CHECK_SDC=constraints/bintulu_hae_func.sdc CORE_CLK_PERIOD_NS=$(ECO83_PERIOD_NS) FLOW_BUILD=$(ECO83_BUILD) \
-	  $(ECO83_OPENROAD) tests/check_clock_latency.tcl > $(ECO83_BUILD)/logs/clock_latency.log 2>&1 || status=1; \
-	grep 'clock_latency:' $(ECO83_BUILD)/logs/clock_latency.log || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco83 || status=1; \
 	exit $$status

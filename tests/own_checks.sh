@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 flow_build=${FLOW_BUILD:-build/flow}
 signoff_out=${SIGNOFF_OUT:-build/signoff/bintulu_hae}
 openroad_cmd=(openroad -no_init -no_splash -exit -threads 4)
-log_dir=build/own_checks
+log_dir=${OWN_CHECKS_DIR:-build/own_checks}
 mkdir -p "$log_dir"
 summary=$log_dir/summary.txt
 : > "$summary"

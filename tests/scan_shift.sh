@@ -15,7 +15,7 @@ fi
 database=$(realpath -m -s "$1")
 report=$(realpath -m -s "${2:-$(dirname "$1")/reports/scan_chains.txt}")
 cd "$(dirname "$0")/.."
-work=$PWD/build/scan_shift/$(basename "$database" .odb)
+work=$PWD/build/scan_shift/$(basename "$(dirname "$database")")_$(basename "$database" .odb)
 cell_models=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 time_limit=600
 
