@@ -112,7 +112,8 @@ the interface description.
      - The north row is in R0 and uses port 0 alone with port 1 tied off, so
        only side pins and tie-offs use the gaps. The descriptor pool moved
        into flops so that one port is enough.
-     - first global route (not yet run)
+     - global and detailed route of every run from R13 on: no overflow and
+       no router violation (R20, record of run R20)
    * - R12
      - Clock-to-output, size map, search, head mux, bypass and a 1.1 mm route
        to the descriptor address summed to 12.3 to 15.3 ns in A1 at the slow
@@ -188,5 +189,7 @@ the interface description.
        extracted parasitics of R07 (record of run R07); R08, with the taller
        band: 3.390 ns mean and 4.214 ns latest at ss, routed (record of run
        R08); R09, at placement density 0.45: 3.260 ns mean and 3.859 ns
-       latest, 1,589 of 5,879 sinks over 3.5 ns (record of run R09), so the
-       cap is still missed at the bin table's farthest registers
+       latest, 1,589 of 5,879 sinks over 3.5 ns (record of run R09). From
+       R13 on the cap is met: in R20 the latest of the 5,879 sinks is at
+       3.358 ns and the mean at 3.042 ns on both databases (record of run
+       R20)

@@ -8,11 +8,12 @@ specification. Two databases are delivered: the 80 MHz one, which ships with
 the first stepping, and the 83 MHz one reached from it by timing ECO. Both have
 the same outline, pins, grid and function.
 
-Neither database is signed off. Both end SIGNOFF OPEN in run R19 (the record
-of run R19 and the sign-off table of runs) on the die-area goal alone: setup,
-hold, slew, capacitance, routing, DRC, LVS, clocks and IR drop are met on
-both. Figures marked R19 come from that run, the 83 MHz ones from its ECO
-rounds and their sign-off.
+Neither database is signed off. Both end SIGNOFF OPEN in run R20, the run of
+release 1.0 (the record of run R20 and the sign-off table of runs), on the
+die-area goal alone: setup, hold, slew, capacitance, routing, DRC, LVS, clocks
+and IR drop are met on both. Figures marked R20 come from that run, the 83 MHz
+ones from its ECO rounds and their sign-off. R20 gave R19's databases bit for
+bit.
 
 Parameters
 ----------
@@ -105,7 +106,7 @@ also the reference of the port budgets below.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R19, 80 MHz)
+   * - Figure (R20, 80 MHz)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
@@ -122,7 +123,7 @@ also the reference of the port budgets below.
      - 0.634 ns
      - 0.415 ns
 
-In R19 the latest sink, macros' clock pins included, is under the 3.5 ns limit
+In R20 the latest sink, macros' clock pins included, is under the 3.5 ns limit
 (mean of all 5,879 sinks 3.042 ns, SRAM clock pins up to 3.266 ns). The
 83 MHz rounds resize and move 128 cells and leave the tree as it is. The
 delivered timing models hold the insertion delay in their arcs.
@@ -165,7 +166,7 @@ inside the block.
      -
 
 The budgets hold only while every port register is clocked within 0.5 ns of
-the mean arrival at the slow corner. In R19 the spread was 0.143 ns at the slow
+the mean arrival at the slow corner. In R20 the spread was 0.143 ns at the slow
 corner, with no port register over. The
 delivered timing models give the setup, hold and clock-to-output of each port
 as measured on the database they come from.
@@ -185,7 +186,7 @@ straps from the chip's feed points at their ends belongs to the chip's share.
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (R19, typical corner, workload at 80 MHz)
+   * - Figure (R20, typical corner, workload at 80 MHz)
      - Value
    * - power
      - 84.1 mW, with 5 mW assumed for each of the seven macros
@@ -292,8 +293,8 @@ Timing models against flat timing
 its timing model in a wrapper on the same constraints (those the model was
 written with, as the flat netlist resolves them, with the ports timed against
 the clock at its port), and compares every signal port's worst setup and hold
-slack within 20 ps. On the views built from R19, each port's slacks read
-from the comparison's tables (R17's and R18's views gave the same largest
+slack within 20 ps. On the views built from R20, each port's slacks read
+from the comparison's tables (R17's to R19's views gave the same largest
 differences to within 1 ps):
 
 .. list-table::
@@ -342,7 +343,7 @@ The flat netlist's worst end is also the raw reset at the scan-bypass
 multiplexer, which has no check in the model. The top must therefore add the
 synchroniser's clock latency to the model's reset arc when it budgets the
 resets latency-free (``core_rst_n`` 2.56, 1.45 and 0.97 ns at ss, tt and ff,
-``presetn`` 0.69, 0.39 and 0.27 ns, measured on R13, whose tree R17 to R19 repeat), and the recovery time (0.38, 0.18 and
+``presetn`` 0.69, 0.39 and 0.27 ns, measured on R13, whose tree R17 to R20 repeat), and the recovery time (0.38, 0.18 and
 0.11 ns) when the bypass input must meet the same bound. When the top times
 the resets as a clocked recovery check, the arc is right as it is.
 
@@ -375,6 +376,7 @@ reads every view back and fails when one is missing or unreadable.
      - the constraints of each mode as read, at that database's ``core_clk``
        period (12.5 ns or 12.048 ns in ``func``, 40 ns in ``shift``)
 
-The views have not yet been built from closed databases. The 80 MHz ones will
-come from ``make signoff`` followed by ``make handoff``, and the 83 MHz ones
-from ``make eco83`` and ``make signoff-eco83`` on that database.
+The views of release 1.0 were built by ``make handoff`` from R20's databases
+after ``make signoff``, in the same folder, and read back by
+``make handoff-check``: the abstract, netlist, Liberty models, SDC and SPEF
+in OpenROAD with no warning, and the GDS in KLayout.

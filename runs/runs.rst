@@ -202,6 +202,42 @@ default.
      - 0
      - 0 router violations, DRC and LVS clean on both; no slew, capacitance or fanout miss (worst slew 0.493 ns at ss)
      - 488,783
+   * - R20
+     - release 1.0: one ``make signoff`` from an empty build folder at 7c9c98e (inputs as R19), the hand-off views, ``signoff --release`` on both; then ``make signoff`` again at b050cd5 in that folder, with the own checks on the 83 MHz database
+     - both databases bit for bit R19's, SIGNOFF OPEN on the die-area goal alone; ``--release`` fails on it
+     - +0.088 at 80 MHz; +0.101 at 83 MHz after three rounds (128 cells)
+     - 0
+     - met (+0.120)
+     - 0
+     - 0 router violations, DRC and LVS clean on both; no slew, capacitance or fanout miss (worst slew 0.493 ns at ss)
+     - 488,783
+   * - R20 round 1
+     - 83 MHz round on R20's 80 MHz database: sizing and pin swaps on the 10 failing endpoints, 8 drivers sized for slew; 71 cells touched, 166 nets rerouted
+     - routed, extracted; equivalence and frozen table pass
+     - -0.364 before, -0.092 after
+     - -2.045 before, -0.092 after
+     - met (+0.120)
+     - 0
+     - 0 router violations
+     - 97 cells changed in all
+   * - R20 round 2
+     - sizing on DESC_LO ``addr0[6]``, 4 drivers sized for slew; 19 cells, 49 nets
+     - routed, extracted; equivalence and frozen table pass
+     - -0.092 before, -0.001 after
+     - -0.092 before, -0.001 after
+     - met (+0.120)
+     - 0
+     - 0 router violations
+     - 122 cells changed in all
+   * - R20 round 3
+     - sizing on DESC_LO ``addr0[6]``; 12 cells, 31 nets
+     - routed, extracted; whole sign-off run: SIGNOFF OPEN on the die-area goal alone
+     - -0.001 before, +0.101 after
+     - 0
+     - met (+0.120)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 489,124 (130 cells changed in all, 128 by ``signoff``'s count)
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 
@@ -226,4 +262,5 @@ Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r17_fitted_parasitics.rst <r17_fitted_parasitics.rst>`_,
 `r18_electrical_repair.rst <r18_electrical_repair.rst>`_,
 `r19_electrical_closure.rst <r19_electrical_closure.rst>`_,
+`r20_release.rst <r20_release.rst>`_,
 `b01_first_bench.rst <b01_first_bench.rst>`_.

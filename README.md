@@ -9,63 +9,69 @@ capability whose base is painted. A chunk is reused only after a full sweep
 pass that began after its paint. APB gives configuration and status.
 
 The block is one flat level, `bintulu_hae`, in sky130 (sky130_fd_sc_hd and
-seven of the kit's SRAM macros), at 80 MHz on `core_clk`, to be taken to
-83 MHz by timing ECO on the routed database. The specification is
+seven of the kit's SRAM macros), closed at 80 MHz on `core_clk` and taken to
+83 MHz by timing ECO rounds on the routed database. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), and what chip integration needs is in
+[doc/integration.rst](doc/integration.rst).
 
-![Final 80 MHz layout, run R19](runs/images/r19_final.png)
+![Final 80 MHz layout, run R20](runs/images/r20_final.png)
 
-## Status
+## Release 1.0
 
-Both databases end **SIGNOFF OPEN** with one open check, the locked die-area
-goal, and the own floorplan check's utilization row, both listed in
-signoff/pending after three outline attempts (below). Every other check of
-`signoff` passes on both: setup, hold, slew, capacitance and fanout, clocks,
-routing, antennas, DRC, LVS, IR drop, equivalence, the frozen table at
-83 MHz, and the benches; so do the own checks. Only SIGNOFF PASS is signed
-off, so neither database is.
+Release 1.0 is the commit that carries this README. Neither of its two
+databases is signed off: both end **SIGNOFF OPEN** with one open check, the
+locked die-area goal, which stays listed in signoff/pending with the own
+floorplan check's utilization row after three outline attempts (below).
+`signoff run --release` therefore fails on both, on that goal alone. Every
+other check of `signoff` passes on both databases, and so do the own checks.
+The hand-off views build and read back for both.
 
-The figures below come from run R19 (record of run R19): one `make signoff
-RECORD=1` in a fresh clone of commit 9b02e32 with an empty build folder, next
-to the locked limits, with nothing changed in the clone while it ran; then
-`make handoff`, `make handoff-check` and `make handoff-compare` in the same
-folder. The stages up to the routed repair gave R18's databases bit for bit.
+The figures come from run R20 (record of run R20), in a fresh clone with an
+empty build folder next to the locked limits, in two parts:
 
-The electrical repair of the routed database (`make drv`) now makes its
-selection again after its edits, so that the drivers of the cells it sizes
-up are sized too, counts macro outputs from 95% of their capacitance limit,
-and keeps the guides of the nets that its antenna diodes change. One round
-(209 cells) took the routed repair's 130 slew and 2 capacitance misses at ss
-to none, with setup from +0.069 to +0.088 ns. Each 83 MHz round now sizes up
-the drivers over 0.485 ns of slew after its setup repair; three rounds met
-12.048 ns at +0.101 ns with 128 changed cells.
+- at commit 7c9c98e, `make signoff RECORD=1` built both databases from the
+  RTL and ran `signoff` and the own checks on them. `make handoff`,
+  `make handoff-check`, `make handoff-compare` and `signoff run --release` on
+  both configurations followed in the same folder, and `make model` ran
+  beside them. Every database was bit for bit R19's;
+- at commit b050cd5, which adds the own checks on the 83 MHz database and
+  the figures of the pending utilization row and changes no input of any
+  stage, `make signoff RECORD=1` ran again in that folder. Every stage was up
+  to date, so it ran the two sign-off runs and the own checks on both
+  databases. Its figures are those below.
 
-| Target | Required | Measured | Run | State |
+The commits after b050cd5 change only this README, doc/ and runs/.
+
+## Targets
+
+| Target | Required | 80 MHz database (R20) | 83 MHz database (R20) | State |
 |---|---|---|---|---|
-| core_clk setup at ss_100C_1v60 with OCV | 12.5 ns, slack >= 0 | +0.088 ns, u_free_list.a1_mask[8] to DESC_LO addr0[2] | R19 | met |
-| core_clk after ECO | 12.048 ns, at most 1,000 cells changed | +0.101 ns after three rounds (from -0.364 ns on 10 endpoints), 128 cells changed (`signoff`'s count; 82 resized, 2 added, 46 moved by the rounds' own); each round equivalent and within the frozen table | R19 | met |
-| hold at ss, tt and ff | slack >= 0 | met in both modes on both databases, worst +0.120 ns at ff | R19 | met |
-| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | `signoff` sdc check passes | R19 | met |
-| core_clk insertion delay, macros included | at most 3.5 ns at ss | 80 MHz: latest sink 3.358 ns, mean 3.042 ns, none over (own check); 83 MHz: latest sink 3.358 ns, mean 3.043 ns, none over (own check) | R19 | met |
-| clock slew, port skew | 150 ps at tt; 500 ps with macros | 131.7 ps at tt; 0.143 ns at ss on core_clk at 80 MHz, 0.145 ns at 83 MHz (0 of 536 port registers over) | R19 | met |
-| outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1, band 522.2 um | R19 | met |
-| die area at RTL freeze (locked goal) | at most 2,430,000 um2 | 3,436,304 um2; three outline attempts missed (R07 to R10, R11, R12) | R19 | open, listed in signoff/pending |
-| starting utilization (cells and taps over the placeable core) | 46% | 22.8% planned at the floorplan, 27.68% on the final database | R19 | open, listed in signoff/pending |
-| pin sides, macro rows and orientation | alloc west, AXI east, APB and scan south; R0 | as required on the final database | R19 | met |
-| signal layers | met1 to met4 | met1 to met4 | R19 | met |
-| routing and antennas | no violation | no global-route overflow, no router violation, no antenna violation, no open, on both databases | R19 | met |
-| DRC and LVS | clean | clean on both databases | R19 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner on either database (R18: 17 and 21 slew misses at ss, 1 capacitance miss); worst slew 0.493 ns at ss, worst macro-pin load 25.89 fF against 27.56 fF | R19 | met |
-| static IR drop | at most 3% a rail, 5 mW a macro | 0.036% on VPWR, 0.039% on VGND; 84.1 mW in the workload run (86.0 mW at 83 MHz) | R19 | met |
-| equivalence, comparison with the RTL, structure, crossings, gate-level bench | pass | all pass | R19 | met |
-| size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 34,825 cells at CLASS_COUNT 72 (33,239 logic, 1,584 buffers) | R19 | met as an estimate |
-| allocation rate | op_interval_cycles at most 2.0 | 2.000 | R19 bench | met |
-| sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts) | R19 bench | met |
-| long-run free rate | at most 64.06 cycles a free | 64.043 | R19 bench | met |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; 99.4% lines, 98.4% branches; 30 of 30 and 20 of 20 | R19 | met |
-| scan shift, four-state | every chain flushes; no unknown control output | 8 chains flushed on the final netlist; none unknown | R19 | met |
-| protocol models | no error | both pass, each protection shown needed | make model | met |
+| core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | +0.088 ns, u_free_list.a1_mask[8] to DESC_LO addr0[2] | +0.101 ns after three rounds (from -0.364 ns on 10 endpoints), a1_mask[8] to DESC_LO addr0[6] | met |
+| ECO size | at most 1,000 cells changed | | 128 (`signoff`'s count; the rounds count 130: 82 resized, 2 added, 46 moved) | met |
+| frozen table, equivalence with the frozen netlist | no change; equal | | 7 of 7 frozen items unchanged and equal, after each round and at the end | met |
+| hold at ss, tt and ff | slack >= 0 | +0.120 ns at ff | +0.120 ns at ff | met |
+| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | sdc check passes | sdc check passes | met |
+| core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.358 ns, mean 3.042 ns (own check) | latest sink 3.358 ns, mean 3.043 ns (own check) | met |
+| clock slew, port skew | 150 ps at tt; 500 ps with macros | 131.7 ps; 0.143 ns at ss, 0 of 536 port registers over | 131.7 ps; 0.145 ns, 0 of 536 over | met |
+| outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1, band 522.2 um | the same (frozen) | met |
+| die area at RTL freeze (locked goal) | at most 2,430,000 um2 | 3,436,304 um2 | 3,436,304 um2 | open, listed in signoff/pending |
+| starting utilization (cells and taps over the placeable core) | 46% | 22.8% planned, 27.68% on the final database | 27.69% | open, listed in signoff/pending |
+| pin sides, macro rows and orientation | alloc west, AXI east, APB and scan south; R0 | as required (own check) | as required (own check) | met |
+| signal layers | met1 to met4 | met1 to met4 | met1 to met4 | met |
+| routing and antennas | no violation | no overflow, router violation, antenna violation or open | the same | met |
+| DRC and LVS | clean | clean | clean | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner; worst slew 0.493 ns at ss; worst macro-pin load 25.89 fF of 27.56 fF | the same | met |
+| static IR drop | at most 3% a rail, 5 mW a macro | 0.036% on VPWR, 0.039% on VGND; 84.1 mW | 0.036%, 0.039%; 86.0 mW | met |
+| equivalence, comparison with the RTL, structure, crossings, gate-level bench | pass | all pass | all pass | met |
+| scan shift, four-state | every chain flushes; no unknown control output | 8 chains flushed on the final netlist; none unknown (RTL) | 8 chains flushed; none unknown (RTL) | met |
+| size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 34,825 cells at CLASS_COUNT 72 (33,239 logic, 1,584 buffers) | the same netlist | met as an estimate |
+| allocation rate | op_interval_cycles at most 2.0 | 2.000 | the same RTL | met |
+| sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts) | the same RTL | met |
+| long-run free rate | at most 64.06 cycles a free | 64.043 | the same RTL | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; 99.4% lines, 98.4% branches; 30 of 30 and 20 of 20 | the same | met |
+| protocol models | no error; each protection shown needed | all ten runs of `make model` end as expected: both models pass, and the seven variants with a protection removed give their counterexamples (R20, first part) | | met |
+| hand-off views | built and read back; every port within 20 ps of flat timing | built and read back; every port within 3 ps but the two resets | the same | open for the reset inputs |
 
 Every slack through an SRAM is an estimate: the kit gives the macros a typical
 Liberty only, and the flow scales its slow and fast views by the kit's own
@@ -73,32 +79,34 @@ cells (the plan's timing budget). Both setup margins are thin (+0.088 and
 +0.101 ns) and both end on the descriptor SRAM's address pins, so they rest
 on that estimate.
 
-What is open:
+## What is open
 
-- The die-area goal and the utilization row (below).
-- Release 1.0 is not made: R19 is the run that a release would rest on, but
-  `signoff --release` admits nothing open, and the die-area goal is open on
-  both databases.
+- The die-area goal and the utilization row (below). Neither database is
+  signed off because of them.
+- The hand-off comparison fails on the setup of the two reset inputs (below).
 - The slew margin is thin at one pin: `_40670_/Y`, an `a2111oi_4` that is
   slow at ss whatever it drives, reads 0.493 ns against 0.5 ns on both
   databases, into a buffer beside it. Sizing the driver of its slowest input
   did not move it; replacing it by its non-inverting twin with an inverter
   (a routed trial after R19, not in the flow) left another pin at 0.49 ns
   (record of run R19).
-- The detailed routes of the electrical repair and of the 83 MHz rounds spend
-  minutes on one worker in some iterations (8.5 minutes in one iteration of
-  the electrical repair; 4.5 minutes in two of a trial's 83 MHz round); the
-  cause was not found, and a trial ruled out the guide boxes round whole
-  macros.
+- The detailed route of the electrical repair spends minutes on one worker.
+  In R20, as in R19, it spent 8.6 minutes in its fifth iteration, the
+  router's guide-tiles pass, 7.2 of them before the first tenth of that pass
+  was done (R20's 83 MHz rounds routed in 5.5 to 7.4 minutes each, with no
+  such iteration). The worker's tile was not found, and a trial ruled out the
+  guide boxes round whole macros.
+- The 83 MHz rounds 1 and 2 were checked for equivalence and the frozen table
+  only. The whole `signoff` run judges the final round's database.
 
-The hand-off views of both databases were built from R19 (`make handoff` at
-9b02e32) and read back by `make handoff-check`, which also failed its bad
-case as it must. The timing models are written with each input port's
+The hand-off views of both databases were built from R20's databases by
+`make handoff` and read back by `make handoff-check`, which also failed its
+bad case as it must. The timing models are written with each input port's
 measured transition in place of the driving cell, which `write_timing_model`
 had counted into every input arc, and each input check is shifted by what the
 SDC's on-chip-variation derates change in that port's worst slack, since
-`write_timing_model` sets derates aside. `make handoff-compare` on R19's views
-(each port's slacks read from its tables, record of run R19) finds every
+`write_timing_model` sets derates aside. `make handoff-compare` on R20's views
+(each port's slacks read from its tables, record of run R20) finds every
 output arc within 2 ps of flat timing and every input arc within 3 ps, at
 every corner of both databases, except the setup of the two reset inputs:
 `core_rst_n` reads 2.97, 1.66 and 1.10 ns and `presetn` 1.06, 0.57 and
@@ -119,7 +127,7 @@ routing (R11), and QRING turned into the north-east corner of that die
 overflowed 1,302 times and did not finish its route stage (R12). Padding the
 design is not an option, so both items stay open.
 
-### RTL freeze
+## RTL freeze
 
 RTL is frozen at commit 353276f, at CLASS_COUNT 72, with the outline
 2,119.2 x 1,324.5 um (2,806,880 um2, 1.600:1) that the north macro row sets. The
@@ -129,11 +137,12 @@ so the frozen outline was the smallest that does. After R07 the outline grew to
 RTL unchanged (the plan's floorplan section gives the figures). A later RTL change needs a
 reason from a report, a review finding or a failing test, written in its commit.
 
-### Own checks
+## Own checks
 
 `signoff` does not trace scan chains, simulate in four-state logic or hold the
 insertion delay to a limit, so the project's own scripts stand in, each with
-bad cases in tests/cases that it must fail:
+bad cases in tests/cases that it must fail. `make signoff` runs them on both
+databases (tests/own_checks.sh):
 
 | Script | What it checks |
 |---|---|
@@ -160,9 +169,9 @@ needs rumur (`model/install.sh` installs it from Debian's packages).
 | `make eco` | the routed repair on the way to the final database (through `make drv`): extraction of the detailed route at each corner with the kit's deck of that corner, electrical, setup and hold repair on those parasitics with an incremental route, then extraction of the result |
 | `make drv` | the electrical repair of the routed database, after `make eco`: one round (`DRV_ROUNDS`) on the routed repair's extracted parasitics of buffers on the detailed route of nets whose wire breaks the slew limit, buffers at macro outputs near their capacitance limit, drivers one size up or buffered, the selection made again up to three times after the edits so that the drivers of upsized cells follow, and an incremental route in the nets' old guides; then extraction of the result |
 | `make layer-rc` | fits each layer's wire resistance and capacitance to the kit's extraction of the detailed route at ss and ff and rewrites flow/layer_rc_slow.tcl and flow/layer_rc_fast.tcl, which the route stage reads (committed; made on demand) |
-| `make signoff` | the flow to GDS, the whole `signoff` run, tests/own_checks.sh, then the 83 MHz ECO rounds and their own sign-off (`RECORD=1` renews runs/signoff.csv) |
+| `make signoff` | the flow to GDS, the whole `signoff` run, tests/own_checks.sh, then the 83 MHz ECO rounds, their own sign-off and tests/own_checks.sh on the ECO database (`RECORD=1` renews runs/signoff.csv) |
 | `make eco83` | 83 MHz timing ECO rounds on a copy of the final database in build/eco83 (setup repair by sizing and pin swaps, then drivers over 0.485 ns of slew one size up), each proved equivalent and held to the frozen table |
-| `make signoff-eco83` | `make eco83`, the whole `signoff` run of signoff/bintulu_hae_eco83.toml and the insertion check on the ECO database |
+| `make signoff-eco83` | `make eco83`, the whole `signoff` run of signoff/bintulu_hae_eco83.toml and the own checks on the ECO database (`make own-checks-eco83`) |
 | `make handoff`, `make handoff-check` | GDS, LEF abstract, netlist, SPEF, SDC of each mode and a Liberty model a corner for both databases in build/handoff, after `make signoff`; then each view read back |
 | `make handoff-compare` | each timing model's port slacks against the flat netlist with its SPEF, within 20 ps, at each corner, with a bad case; after `make handoff` |
 | `make model` | the two Murphi models (outside CI, about two minutes) |
