@@ -10,7 +10,7 @@ changed while either part ran:
   ``make handoff``, ``make handoff-check``, ``make handoff-compare``,
   ``signoff run --release`` on both configurations, the layout picture, and
   ``make model`` beside the sign-off;
-- at commit b050cd5 in the same folder, from @PART2_START: ``make signoff
+- at commit b050cd5 in the same folder, from 05:52 to 06:27: ``make signoff
   RECORD=1 JOBS=12`` again. That commit adds the own checks on the 83 MHz
   database (``make own-checks-eco83``) and the figures of the pending
   utilization row, and changes no input of any stage.
@@ -227,3 +227,42 @@ The layout picture (runs/images/r20_final.png) is R19's byte for byte.
 expected: both models pass, seven variants with a protection removed give
 their counterexamples, and the safety-only variant without next-edge
 forwarding passes.
+
+Second part: sign-off at b050cd5
+--------------------------------
+
+``make signoff RECORD=1 JOBS=12`` at b050cd5 found every stage up to date and
+ran the two sign-off runs and the own checks on both databases (35 minutes).
+Both sign-off runs gave the first part's verdicts and figures, but for the
+RTL simulation's run time, and runs/signoff.csv came out unchanged.
+
+.. code-block:: text
+
+   SIGNOFF OPEN bintulu_hae (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN bintulu_hae_eco83 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+Own checks on the 83 MHz database (build/own_checks_eco83):
+
+.. code-block:: text
+
+   PASS floorplan: 18 passed, 1 open, 0 failed
+   OPEN utilization: 27.69% of the placeable core (cells and taps 394914 um2 over 1426170 um2 of rows) (listed in signoff/pending)
+   PASS clock_latency: 5879 sinks of core_clk at ss_100C_1v60: mean 3.043 ns, latest 3.358 ns, SRAM clock pins up to 3.266 ns, 0 over 3.5 ns
+   PASS clock_latency.bad: fails on its bad input as it must
+   PASS scan_shift: 8 chains passed
+   PASS scan_shift.bad: each bad case fails as it must
+   PASS four_state: VERDICT PASS four_state (rtl)
+   PASS four_state.bad: VERDICT PASS four_state bad cases (rtl)
+
+The 80 MHz database's own checks gave the first part's results.
+
+What was not run
+----------------
+
+- No ``make signoff`` from an empty build folder ran at b050cd5 itself. The
+  databases come from the first part at 7c9c98e, and no stage's input
+  differs between the two commits.
+- The 83 MHz rounds 1 and 2 were checked for equivalence and the frozen table
+  only; the whole ``signoff`` run judges the final round's database.
+- The hand-off views were not built again in the second part, since neither
+  their inputs nor the databases changed.

@@ -49,7 +49,7 @@ The commits after b050cd5 change only this README, doc/ and runs/.
 |---|---|---|---|---|
 | core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | +0.088 ns, u_free_list.a1_mask[8] to DESC_LO addr0[2] | +0.101 ns after three rounds (from -0.364 ns on 10 endpoints), a1_mask[8] to DESC_LO addr0[6] | met |
 | ECO size | at most 1,000 cells changed | | 128 (`signoff`'s count; the rounds count 130: 82 resized, 2 added, 46 moved) | met |
-| frozen table, equivalence with the frozen netlist | no change; equal | | 7 of 7 frozen items unchanged and equal, after each round and at the end | met |
+| frozen table, equivalence with the frozen netlist | no change; equal | | 7 of 7 frozen items unchanged, and equal to the frozen netlist, after each round and at the end | met |
 | hold at ss, tt and ff | slack >= 0 | +0.120 ns at ff | +0.120 ns at ff | met |
 | uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | sdc check passes | sdc check passes | met |
 | core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.358 ns, mean 3.042 ns (own check) | latest sink 3.358 ns, mean 3.043 ns (own check) | met |
@@ -99,8 +99,8 @@ on that estimate.
 - The 83 MHz rounds 1 and 2 were checked for equivalence and the frozen table
   only. The whole `signoff` run judges the final round's database.
 
-The hand-off views of both databases were built from R20's databases by
-`make handoff` and read back by `make handoff-check`, which also failed its
+The hand-off views of both databases were built by `make handoff` from R20's
+databases and read back by `make handoff-check`, which also failed its
 bad case as it must. The timing models are written with each input port's
 measured transition in place of the driving cell, which `write_timing_model`
 had counted into every input arc, and each input check is shifted by what the
