@@ -93,6 +93,45 @@ lassign $north_row desc_lo desc_hi qring
 place_macro $desc_lo R0 $desc_lo_x $north_bottom
 place_macro $desc_hi R0 $desc_hi_x $north_bottom
 place_macro $qring $qring_orient $qring_x $qring_bottom
+
+# Turned, port 0's data pins are met4 stubs 0.38 um high on QRING's side face, which the router
+# reaches only from a met3 track through the stub. The strap alignment above left their centres
+# half a pitch off the met3 tracks, and 111 of the 120 markers left after R25's detailed route lay
+# on those pins, so the foot moves down to put the centres on tracks. The grid's strap then misses
+# the vccd1 side, and pdn.tcl gives it a ring strap of its own.
+set met3_layer [[ord::get_db_tech] findLayer met3]
+set met3_pitch [expr {[$met3_layer getPitch] / double($dbu)}]
+set met3_origin [expr {[lindex [[$block findTrackGrid $met3_layer] getGridY] 0] / double($dbu)}]
+set data_pin [[$qring findITerm "din0\[0\]"] getBBox]
+set pin_centre [expr {([$data_pin yMin] + [$data_pin yMax]) / 2.0 / $dbu}]
+set pin_offset [expr {fmod($pin_centre - $met3_origin, $met3_pitch)}]
+
+# A met3 strip of the macro's 0.62 um inside that face must stay 0.3 um from a via's met3, so a via
+# onto a stub sits within 0.13 um of the face, where no met4 track ran and the router left its
+# vias off track (R25). QRING therefore also moves sideways to put a met4 track 0.06 um inside the
+# face. The via's met4 then overlaps a stub by 0.225 um, under met4's width, and 51 markers stayed
+# there after 16 iterations; a track 0.145 um inside brings the default via's met3 too near the strip.
+set met4_layer [[ord::get_db_tech] findLayer met4]
+set met4_pitch [expr {[$met4_layer getPitch] / double($dbu)}]
+set met4_origin [expr {[lindex [[$block findTrackGrid $met4_layer] getGridX] 0] / double($dbu)}]
+if {$qring_orient eq "R90"} {
+  set via_x [expr {[$data_pin xMax] / double($dbu) - 0.06}]
+} else {
+  set via_x [expr {[$data_pin xMin] / double($dbu) + 0.06}]
+}
+set shift [expr {fmod($met4_origin - $via_x, $met4_pitch)}]
+if {$shift < 0} {
+  set shift [expr {$shift + $met4_pitch}]
+}
+if {$shift > $met4_pitch / 2.0} {
+  set shift [expr {$shift - $met4_pitch}]
+}
+if {$pin_offset > 0.005 || abs($shift) > 0.005} {
+  set qring_bottom [expr {$qring_bottom - $pin_offset}]
+  set qring_x [expr {$qring_x + $shift}]
+  $qring setPlacementStatus PLACED
+  place_macro $qring $qring_orient $qring_x $qring_bottom
+}
 foreach inst $south_row x $south_x {
   place_macro $inst R0 $x $south_bottom
 }
