@@ -4,7 +4,10 @@ Design review
 The plan was reviewed twice against the requirements. Rows R1 to R13 are the
 findings of the first review, S1 to S6 those of the second, and L1 holds two
 budgets that were left tight without being shown to fail. A1 to A5 are the
-findings of the review of the area-recovery plan after release 1.0. Testbench runs are
+findings of the review of the area-recovery plan after release 1.0, and B1 to B9
+(function) and C1 to C10 (timing and layout) those of the review of the bin
+table's shared read (run R25), a candidate whose plan text, RTL and checks
+are in that run's patch and not yet on main. Testbench runs are
 named as selected by ``+test=NAME``, and the fixes are in the specification and
 the interface description.
 
@@ -201,16 +204,16 @@ the interface description.
        release databases (+0.088 ns at 80 MHz, to DESC_LO ``addr0``).
      - serious
      - Any such encoding is decoded ahead of the register, in copies placed
-       beside the rows. No wiring change has been made yet. No candidate on
-       R11's die routed with the frozen netlist, and the cut table puts the
-       bin table first (878 of the 1,366 nets across x 1,000 um), so a
-       change of its read wiring is the next step, after its own review. On
-       3.222 mm2 the router's violations gather where the bin table's search
-       and head multiplexers put 1.7 times the pins of release 1.0's densest
-       square into 200 um, and padding its cells did not spread them (R24).
-     - no RTL change was made (records of runs R22 to R24); setup after the
-       route stage of every candidate against the base run (record of run
-       R22)
+       beside the rows. No candidate on R11's die routed with the frozen
+       netlist, and the cut table puts the bin table first (878 of the 1,366
+       nets across x 1,000 um). On 3.222 mm2 the router's violations gather
+       where the bin table's search and head multiplexers put 1.7 times the
+       pins of release 1.0's densest square into 200 um, and padding its
+       cells did not spread them (R24). The wiring change that followed, the
+       bin table's shared read (R25, rows B1 to C10), uses no encoding and
+       leaves the pop read on the worst path as it was.
+     - records of runs R22 to R25; setup after the route stage of every
+       candidate against the base run (record of run R22)
    * - A2
      - The planned cut table counted only the band, where R12's overflow lay
        mostly in the side gaps closed to 12 um, the centre gap, the channel's
@@ -246,3 +249,143 @@ the interface description.
        SRAM views and the flow's clock tree, at both periods, against the
        release floorplan re-run the same way.
      - record of run R22 (base and candidates, ``make outline-report``)
+   * - B1
+     - Pushes could come in two cycles in a row when a release is ready while a
+       split push waits, so the bin-info register would hold for two cycles and
+       lag by three or more.
+     - serious
+     - The plan states the push order that the free list already has: a release
+       is loaded only with no request from the request register to A3 and no
+       push waiting, and pushes in the next cycle, so no push can neighbour it.
+       An assertion in the bin table (``push_spacing``) stops any run that sees
+       two pushes in a row, and fails on a bad case.
+     - ``push_spacing`` in every bench run on the candidate (R25 function run,
+       all runs pass); bad case ``tests/cases/push_spacing_bad_tb.sv`` stops
+       with the assertion (R25)
+   * - B2
+     - A pop writes its count at the end of A1 and its head at the end of A3,
+       so for two cycles the bin-info register shows the new count with the old
+       head.
+     - serious
+     - Not changed by the shared read (release 1.0 behaves the same), and now
+       written into the plan.
+     - ``tests/bin_table_equiv.sh``: the candidate's table equals release 1.0's
+       but for the hold in push cycles; no directed test, since the testbench
+       is locked for this work
+   * - B3
+     - The plan named no check of the faults that the change can bring, most of
+       which do not show at the allocation port.
+     - serious
+     - A proof that the candidate's bin table equals release 1.0's in every
+       register and output, but for the bin-info hold in push cycles and the
+       link outside push cycles, with a bad case that drops the hold.
+     - ``tests/bin_table_equiv.sh`` (2,520 matched points of variant A and 2,510 of variant B proven by induction;
+       the bad case leaves 28 unproven), and the sign-off mutant run on the
+       candidate (R25)
+   * - B4
+     - The wire saving was shown by a cell count only, and the shared
+       incrementer adds ten nets of 72 loads across the table.
+     - serious
+     - Both variants were run on the 3.222 mm2 die: the shared read alone
+       (variant A) and with the shared incrementer (variant B). Variant B's
+       broadcast cost more wire than it saved, so variant A is the design.
+     - record of run R25: route stage and router iterations of both variants
+       (nets across x 1,400 um 1,019 for A and 1,148 for B; router violations
+       after iteration 4 1,689 and 3,195), and the full passes of both
+   * - B5
+     - The push path had no budget, and the rule on the worst path named
+       DESC_LO only.
+     - minor
+     - The plan names both descriptor macros. The push path is timed by the
+       flow like every other path.
+     - route-stage timing of both variants and the full pass of R25
+   * - B6
+     - A split push may wait one cycle when the next request takes A1.
+     - minor
+     - Stated in the plan (one or two cycles after A3).
+     - the candidate's plan, Bin table reads
+   * - B7
+     - The plan did not say which nonempty bit gates the shared read in a push
+       cycle.
+     - minor
+     - Stated: the pushed class's in a push cycle, the selected class's
+       otherwise.
+     - ``tests/bin_table_equiv.sh``
+   * - B8
+     - Classes from CLASS_COUNT to 127 could alias rows in the shared read.
+     - minor
+     - Stated: they select no row (a full compare of the seven bits, as
+       before).
+     - ``tests/bin_table_equiv.sh``
+   * - B9
+     - Head and tail are descriptor numbers that the reference model cannot
+       predict.
+     - minor
+     - Not changed by the shared read; the bench checks the relations between
+       count, head and tail on every read, as in release 1.0.
+     - bench runs on the candidate (R25)
+   * - C1
+     - As B1.
+     - serious
+     - As B1.
+     - as B1
+   * - C2
+     - The push path runs from the push register through the size map, the
+       select and the shared read to DESC_HI ``din0``, and in variant B on
+       through the incrementer and ten broadcast nets into every count row,
+       with no budget.
+     - serious
+     - Variant A, the design, keeps the rows' own incrementers. The push path
+       is timed by the flow at 12.5 ns and 12.048 ns like every other path.
+     - route-stage timing of both variants (R25: in variant B a count row at
+       -0.07 ns before the detailed route) and the full pass of variant A
+   * - C3
+     - The shared read's outputs reach DESC_HI, the incrementer and the bin-
+       info register, so its link path may grow.
+     - minor
+     - No placement constraint; the placer places the register.
+     - route-stage timing (R25: the worst core_clk endpoint of variant A is
+       DESC_HI din0 at -0.16 ns before repair)
+   * - C4
+     - The bin-info register's hold becomes a clock gate, with an enable check
+       and copies.
+     - minor
+     - Synthesis infers one more gate (269 against 268), whose enable comes
+       from registers and whose test enable is joined to scan_en like every
+       other gate.
+     - synthesis report of R25; scan shift check of the full pass
+   * - C5
+     - An exception written for the bin-info read would now cover the push
+       paths.
+     - minor
+     - None exists: the constraints have no exception on the bin table.
+     - sdc and exceptions checks of the full pass
+   * - C6
+     - The wire saving was not shown in nets or pins of the square.
+     - serious
+     - As B4.
+     - record of run R25
+   * - C7
+     - An RTL change after the freeze needs a new freeze point and the 80 MHz
+       database rebuilt before the 83 MHz rounds.
+     - minor
+     - The candidate is a full pass from an empty build folder, rounds
+       included; it moves to main only when both databases pass.
+     - full pass of R25
+   * - C8
+     - As B2.
+     - serious
+     - As B2.
+     - as B2
+   * - C9
+     - The claim of unchanged function had no check.
+     - minor
+     - As B3.
+     - as B3
+   * - C10
+     - A merged push load could add pins to the found-class nets of the worst
+       path.
+     - minor
+     - The proof matches every register, and the worst path is timed in the
+       full pass.
+     - ``tests/bin_table_equiv.sh`` and the full pass of R25
