@@ -292,6 +292,15 @@ default.
      - 0
      - 11,804 router violations after iteration 5 (R23: 11,975; R20: 1,372)
      -
+   * - R25
+     - the bin table's shared read (RTL candidate, variants A and B, patch in runs/patches) on qring_west_g125_d45 (3.222 mm2): trials, and make signoff of each variant on a clone; two trials of QRING's turned pins on track (record)
+     - detailed route, both passes stopped in their routed repair
+     - A: +0.523 on extracted parasitics before the routed repair; B: -0.290
+     - A: 0; B: -0.29
+     - A: -0.010 (1 endpoint); B: +0.041
+     - 0
+     - about 120 router violations after 65 iterations in both, 110 and 111 of them on QRING's turned data pins (R20: 0)
+     - A: 257,886; B: 251,112 (synthesis)
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 
@@ -321,4 +330,5 @@ Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r22_outline_candidates.rst <r22_outline_candidates.rst>`_,
 `r23_outline_full_pass.rst <r23_outline_full_pass.rst>`_,
 `r24_bin_table_padding.rst <r24_bin_table_padding.rst>`_,
+`r25_bin_table_shared_read.rst <r25_bin_table_shared_read.rst>`_,
 `b01_first_bench.rst <b01_first_bench.rst>`_.
