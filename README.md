@@ -137,9 +137,9 @@ design is not an option, so both items stay open.
 
 ## Area recovery
 
-Release 1.1 is to put the frozen netlist on a smaller die. It is not reached
-yet, and main's default floorplan is still release 1.0's. The work so far
-(records of runs R21 to R24):
+Release 1.1 is to put the block on a smaller die. It is not reached yet, and
+main's default floorplan and RTL are still release 1.0's. The work so far
+(records of runs R21 to R25):
 
 - A cut table of the nets that cross 200 um lines, the gaps of each macro row
   and the necks between stacked macros, against their tracks
@@ -190,13 +190,35 @@ yet, and main's default floorplan is still release 1.0's. The work so far
   about 0.29 over the square and the AXI corner in global placement lost
   3 ns, overflowed global routing by about 300 and routed worse (24,919
   after the fourth iteration, R24 21,197).
-- What the records point to next: the bin table's read wiring. Of the
-  square's 2,936 logic cells about 1,100 serve `push_head` (DESC_HI's
-  `din0`, the link written into a pushed descriptor) and about 900 the
-  bin-info register, both off the
-  worst path, against about 800 for the pop's head on it
-  (`flow/scripts/cone_classes.tcl`). Narrowing those two reads is an RTL
-  change that needs its own design review first; it was not started.
+- The bin table's shared read (run R25), an RTL change after its own design
+  review (rows B1 to B9 and C1 to C10 of the design review): one read of the
+  heads serves the push's link and the bin-info register, which holds in a
+  push cycle, so every head row feeds two read trees instead of three. The
+  pop read on the worst path is unchanged. A proof
+  (`tests/bin_table_equiv.sh`, in the patch) shows the changed bin table equal
+  to release 1.0's in every register and output but for that hold and the
+  link outside push cycles, and the sign-off function checks pass with
+  release 1.0's bench figures. Variant A (the shared read alone) cut the nets
+  across the band's busiest line from 1,374 to 1,019 and routed on 3.222 mm2
+  like release 1.0 on its die (590 router violations after iteration 5,
+  R20 1,372, R23 11,975), with +0.52 ns of setup before the routed repair;
+  variant B (also one shared incrementer) routed a little worse.
+- Both variants' full passes (clones, not on main) stopped at about 120
+  router violations, 110 of them on QRING's turned data pins: turned, each
+  pin is a met4 stub on a side face that the router must reach through a via
+  from met3, and the macro's met3 strip 0.62 um inside the face leaves that via
+  a window of 0.13 um, where no met4 track ran. Moving QRING so that the pins
+  lie on met3 tracks left 82 on them after 17 iterations, and with a met4
+  track 0.06 um inside the face as well 51, all at QRING, after 16 (the
+  via's met4 then overlaps a stub by less than met4's width); a track
+  0.145 um inside brought the router's via too near the strip (69 at QRING).
+  The turned QRING's pin access is what limits the 3.222 mm2 die now. The
+  moves stay in `flow/scripts/arrangement_turned.tcl`, which only the turned
+  outlines use.
+- The change is not on main, since it lands only with a full pass that
+  passes. The patch (`runs/patches/r25_shared_read.patch`) holds variant A's
+  RTL, its plan text, the proof, the assertion's bad case and the candidate
+  floorplan default.
 
 The default flow with the outline support gives R20's databases bit for bit
 through the route stage: at 12 threads on R20's netlist and views, at commit
@@ -204,7 +226,6 @@ through the route stage: at 12 threads on R20's netlist and views, at commit
 settings of R24, and at dc672ed, after the density caps, where global
 placement gave the same database and so left the later stages' inputs
 unchanged (record of run R24). The later stages' scripts are unchanged.
-No wiring change was made in the RTL.
 
 ## RTL freeze
 
@@ -266,6 +287,11 @@ density in boxes (`density_caps`). `flow/scripts/drc_bins.py REPORT`
 counts a detailed-route report's violations by layer and by 100 um window,
 and `flow/scripts/cone_classes.tcl` classes the logic of one box by the
 registers and macro pins that it drives (usage in its header).
+
+The candidate of run R25 is built from a clean checkout of main with
+`git apply runs/patches/r25_shared_read.patch` and then `make function`
+(which then also runs `tests/bin_table_equiv.sh`) or `make signoff`; the
+patch switches the default floorplan to qring_west_g125_d45.
 
 `.ci/run` runs `make ci`. Open items stand in `signoff/pending`.
 `DETAIL_ROUTE_ITERATIONS` (default 64) is the index of the last
