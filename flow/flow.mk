@@ -231,7 +231,7 @@ layer-rc: $(FLOW_BUILD)/eco.odb
 # to DRV_PASSES times, so that the drivers of the cells that it sizes up are sized too, and a
 # macro output counts from 95% of the read-data pins' 0.02756 pF limit.
 DRV_ROUNDS ?= 1
-DRV_ENV := DRV_ROUNDS=$(DRV_ROUNDS) DRV_SLEW_NS=0.485 DRV_SLACK_NS=0.3 DRV_PASSES=3 DRV_MACRO_CAP_PF=0.0262
+DRV_ENV := DRV_ROUNDS=$(DRV_ROUNDS) DRV_SLEW_NS=0.485 DRV_SLACK_NS=0.3 DRV_BUFFER_SLACK_NS=0.15 DRV_PASSES=3 DRV_MACRO_CAP_PF=0.0262
 DRV_INPUTS := $(FLOW_BUILD)/eco.odb $(FLOW_SDC) flow/settings.tcl $(OUTLINE_SETTINGS) flow/scripts/load.tcl flow/scripts/extract.tcl \
               flow/scripts/extract_report.tcl flow/scripts/eco_procs.tcl flow/scripts/drv_procs.tcl \
               flow/scripts/drv.tcl flow/scripts/drv_split.py $(FLOW_BUILD)/eco.setting

@@ -155,9 +155,10 @@ The fourth attempt's incremental detailed route had no violation after
 iteration 15 (7,829, 3,171, 2,937, 1,502, 1,181, 939, 751, 646, 542, 524,
 260, 175, 59, 39, 6, 0). Its antenna check then found 11 nets, and the
 route after their diodes went from 545 to 229, 202 and 82 violations in
-iterations 0 to 3; iteration 4, the router's guide-tiles pass, ran on one
-worker from about 20:50 and was 20% done at 21:07. The run was stopped there at 21:07, to land the
-mends, so the routed repair did not write eco.odb, and its electrical
+iterations 0 to 3 (2.1 minutes), then to 63 and 63 in iterations 4 and 5,
+the router's guide-tiles passes, which ran on one worker for 12.1 and 22.7
+minutes; iteration 6, its first stubborn-tiles pass, began at about 21:05.
+The run was stopped there at 21:07, to land the mends, so the routed repair did not write eco.odb, and its electrical
 repair, GDS, sign-off, own checks, 83 MHz rounds and hand-off views did not
 run. No database of the mended RTL exists.
 
@@ -174,8 +175,10 @@ What is open
   3.5 ns goal; the own check on extracted parasitics was not reached.
 - The ``scan_en`` budget into the AXI manager's write-data flops: -0.56 ns
   after the route stage, +0.01 ns extracted on the detailed route.
-- The guide-tiles iteration of the router on one worker (also in R19 and
-  R20's electrical repair) cost the routed repair's antenna route over 17 minutes.
+- The guide-tiles iterations of the router on one worker (also in R19 and
+  R20's electrical repair) cost the routed repair 23.9 minutes in its first
+  route (iterations 13 and 14) and 34.8 minutes in its antenna route
+  (iterations 4 and 5, which left 63 violations of 82).
 
 Layout picture
 --------------

@@ -16,9 +16,17 @@ source flow/scripts/drv_procs.tcl
 #     DRV_SLACK_NS or more at the driver, gets a buffer every 550 um of its detailed route
 #     (drv_split.py), and its antenna diodes go with the load's part; with less slack, one buf_16 at
 #     the middle of the route, which halves the wire's delay for about a buffer's;
-#   - any other net gets its driver one drive strength up, or, at the family's largest, a buffer
-#     beside the driver that takes every load; where that buffer is already there, the driver of
-#     the driver's slowest input goes one size up.
+#   - any other net gets its driver one drive strength up, or, at the family's largest and with a
+#     setup slack of DRV_BUFFER_SLACK_NS or more at the driver, a buffer beside the driver that
+#     takes every load; where that buffer is already there, the driver of the driver's slowest
+#     input goes one size up. A net that was to be split but whose route has no place for a buffer
+#     (shorter than the 550 um step) is treated so too.
+# The buffer beside a driver takes the wire off the driver's output, so it costs less than a
+# buffer's delay: in R29's routed repair a nor4_4 gave 0.503 ns at ss into a buf_4 50 um away
+# (0.0146 pF, 0.266 ns of slack), a rise that its four-high stack makes slow at any size, and a net
+# from an o21ai_4 to a bank's addr1 pin read 0.395 ns at the driver and 0.526 ns at the pin, whose
+# Liberty measures slews between other thresholds (the factor is 4/3), on a route of 127 um with no
+# place for a split. Both had been left over the 0.5 ns limit.
 # A macro output counts as over its limit from DRV_MACRO_CAP_PF (under the read-data pins' 0.02756 pF,
 # since rerouting a neighbour's nets took one from under it to 0.02861 pF in R18).
 # A larger cell loads the drivers of its own inputs: in R18 three o21ai_0 and a2111oi_4 outputs went
@@ -39,6 +47,7 @@ set round $::env(DRV_ROUND)
 set rounds $::env(DRV_ROUNDS)
 set select_slew $::env(DRV_SLEW_NS)
 set min_slack $::env(DRV_SLACK_NS)
+set buffer_slack $::env(DRV_BUFFER_SLACK_NS)
 set macro_cap $::env(DRV_MACRO_CAP_PF)
 set passes $::env(DRV_PASSES)
 set iterations $::env(ECO_ROUTE_ITERATIONS)
@@ -117,7 +126,7 @@ proc select_nets {skip} {
 # SPLIT_REQUESTS (net, kind), and INPUT_DRIVERS (net to the cell to size). A pass after the first
 # does not split routes: a net that would need it is sized or left to the next round.
 proc classify {nets pass} {
-  global actions left split_requests input_drivers min_slack
+  global actions left split_requests input_drivers min_slack buffer_slack
   set block [ord::get_db_block]
   dict for {name kinds} $nets {
     set net [$block findNet $name]
@@ -197,10 +206,10 @@ proc classify {nets pass} {
       } else {
         lappend left $name "no larger driver, already buffered, and no larger driver of its slowest input ($summary)"
       }
-    } elseif {$slack >= $min_slack} {
+    } elseif {$slack >= $buffer_slack} {
       lappend actions $name buffer $summary
     } else {
-      lappend left $name "no larger driver and slack under $min_slack ns ($summary)"
+      lappend left $name "no larger driver and slack under $buffer_slack ns ($summary)"
     }
   }
 }
@@ -284,7 +293,8 @@ set corridors [dict create]
 set stale [dict create]
 set counts [dict create cap 0 path 0 mid 0 upsize 0 input 0 buffer 0 none 0]
 proc apply_actions {actions} {
-  global split_points split_masters diode_master buffer_master corridors stale counts input_drivers
+  global split_points split_masters diode_master buffer_master corridors stale counts input_drivers \
+    buffer_slack
   set block [ord::get_db_block]
   foreach {name action summary} $actions {
     set net [$block findNet $name]
@@ -303,8 +313,17 @@ proc apply_actions {actions} {
     if {$action in {cap path mid}} {
       set points [dict get $split_points $name]
       if {[llength $points] == 0} {
-        # no place on the route: a larger driver if there is one
-        set action [expr {[bigger_master [[$driver getInst] getMaster]] ne "" ? "upsize" : "none"}]
+        # no place on the route: a larger driver if there is one, else a buffer beside the driver
+        # as for any other net (a macro output has neither)
+        set driver_inst [$driver getInst]
+        set driver_pin [sta::find_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+        if {[bigger_master [$driver_inst getMaster]] ne ""} {
+          set action upsize
+        } elseif {![[$driver_inst getMaster] isBlock] && [get_property $driver_pin slack_max] >= $buffer_slack} {
+          set action buffer
+        } else {
+          set action none
+        }
       }
     }
     switch $action {
@@ -363,7 +382,7 @@ proc apply_actions {actions} {
         note "  buffer at the driver: $summary"
       }
       none {
-        note "  left, no place on the route and no larger driver: $summary"
+        note "  left, no place on the route, no larger driver and no buffer: $summary"
       }
     }
     dict incr counts $action
