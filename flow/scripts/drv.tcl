@@ -27,6 +27,13 @@ source flow/scripts/drv_procs.tcl
 # from an o21ai_4 to a bank's addr1 pin read 0.395 ns at the driver and 0.526 ns at the pin, whose
 # Liberty measures slews between other thresholds (the factor is 4/3), on a route of 127 um with no
 # place for a split. Both had been left over the 0.5 ns limit.
+# Before any of these, a net whose extracted wire is longer than a detour allows (more capacitance
+# than 0.2 fF a micron over twice its pins' half-perimeter and ten gcells, the routed repair's rule
+# for detoured guides) loses its wire and is routed again in a box over its pins, its driver one
+# size up where there is one; a box that reaches across a macro is not used. In R29 a clkbuf_16
+# drove four loads 346 um away over a 2 mm route in the painter channel (0.54 ns at the driver), and
+# the buffer that this stage put beside it took the route's guides with the loads: 0.33 pF and
+# 0.89 ns at the loads after the round.
 # A macro output counts as over its limit from DRV_MACRO_CAP_PF (under the read-data pins' 0.02756 pF,
 # since rerouting a neighbour's nets took one from under it to 0.02861 pF in R18).
 # A larger cell loads the drivers of its own inputs: in R18 three o21ai_0 and a2111oi_4 outputs went
@@ -122,6 +129,32 @@ proc select_nets {skip} {
   return $nets
 }
 
+# Whether NET's extracted wire is longer than a detour allows and a box over its pins does not
+# reach across a macro (box_crosses_macro, eco_procs.tcl)
+proc routed_detour {net} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  if {[llength $boxes] < 2} {
+    return 0
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set xs [[$block getGCellGrid] getGridX]
+  set pitch [expr {double([lindex $xs 1] - [lindex $xs 0]) / $dbu}]
+  set half_perimeter [expr {double(($x1 - $x0) + ($y1 - $y0)) / $dbu}]
+  tee -quiet -variable text [list report_net -digits 5 [$net getName]]
+  if {![regexp {Wire capacitance: ([0-9.]+(?:[eE][+-]?[0-9]+)?)} $text -> wire_cap]} {
+    error "report_net of [$net getName] gave no wire capacitance:\n$text"
+  }
+  if {$wire_cap <= 0.0002 * (2 * $half_perimeter + 10 * $pitch)} {
+    return 0
+  }
+  return [expr {![box_crosses_macro $x0 $y0 $x1 $y1]}]
+}
+
 # Each selected net's action, into the lists ACTIONS (net, action, summary), LEFT (net, reason) and
 # SPLIT_REQUESTS (net, kind), and INPUT_DRIVERS (net to the cell to size). A pass after the first
 # does not split routes: a net that would need it is sized or left to the next round.
@@ -161,6 +194,10 @@ proc classify {nets pass} {
     set master [[$driver getInst] getMaster]
     set summary [format "%s: driver %s (%s), %d loads, slew %.3f at the driver and %.3f worst, slack %.3f" \
       $name $driver_name [$master getName] $loads $driver_slew $worst_slew $slack]
+    if {$pass == 1 && ![$master isBlock] && [routed_detour $net]} {
+      lappend actions $name reroute $summary
+      continue
+    }
     set split ""
     if {[$master isBlock]} {
       if {$loads == 1} {
@@ -291,10 +328,11 @@ proc net_guides {net} {
 # stale; counts of the actions
 set corridors [dict create]
 set stale [dict create]
-set counts [dict create cap 0 path 0 mid 0 upsize 0 input 0 buffer 0 none 0]
+set counts [dict create reroute 0 cap 0 path 0 mid 0 upsize 0 input 0 buffer 0 none 0]
+set reroutes {}
 proc apply_actions {actions} {
   global split_points split_masters diode_master buffer_master corridors stale counts input_drivers \
-    buffer_slack
+    buffer_slack reroutes
   set block [ord::get_db_block]
   foreach {name action summary} $actions {
     set net [$block findNet $name]
@@ -384,6 +422,18 @@ proc apply_actions {actions} {
       none {
         note "  left, no place on the route, no larger driver and no buffer: $summary"
       }
+      reroute {
+        set inst [$driver getInst]
+        set bigger [bigger_master [$inst getMaster]]
+        if {$bigger ne ""} {
+          $inst swapMaster $bigger
+          note "  reroute in a box over its pins, driver up to [$bigger getName]: $summary"
+        } else {
+          note "  reroute in a box over its pins: $summary"
+        }
+        lappend reroutes $name
+        dict set stale $name 1
+      }
     }
     dict incr counts $action
   }
@@ -415,6 +465,12 @@ legalize_changed $before
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 lassign [unroute_changed $before] changed_cells changed_nets
+foreach name $reroutes {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set first_guides [unwired_net_guides]
 global_route -end_incremental -allow_congestion
 # Every rerouted net gets back the guides that it had, and a new net those of the net that it was
@@ -452,7 +508,8 @@ proc apply_corridors {corridors} {
   }
 }
 apply_corridors $corridors
-note "repair: $changed_cells cells new, resized, moved or rewired, $changed_nets nets rerouted, [dict size $corridors] in their old guides"
+box_guide_nets $reroutes
+note "repair: $changed_cells cells new, resized, moved or rewired, $changed_nets nets rerouted, [dict size $corridors] in their old guides, [llength $reroutes] in a box over their pins"
 
 # DETAILED ROUTE AND ANTENNAS
 # Antenna misses get a diode beside the gate that misses, up to three rounds, each with a route.
