@@ -27,10 +27,13 @@ source flow/scripts/drv_procs.tcl
 # from an o21ai_4 to a bank's addr1 pin read 0.395 ns at the driver and 0.526 ns at the pin, whose
 # Liberty measures slews between other thresholds (the factor is 4/3), on a route of 127 um with no
 # place for a split. Both had been left over the 0.5 ns limit.
-# Before any of these, a net whose extracted wire is longer than a detour allows (more capacitance
-# than 0.2 fF a micron over twice its pins' half-perimeter and ten gcells, the routed repair's rule
-# for detoured guides) loses its wire and is routed again in a box over its pins, its driver one
-# size up where there is one; a box that reaches across a macro is not used. In R29 a clkbuf_16
+# Before any of these, a net whose driver is at its family's largest and whose extracted wire is
+# longer than a detour allows (more capacitance than 0.2 fF a micron over twice its pins'
+# half-perimeter and ten gcells, the routed repair's rule for detoured guides) loses its wire and
+# is routed again in a box over its pins; a box that reaches across a macro is not used. A driver
+# that can grow is sized up as before, which keeps its route: with every detoured net boxed (13 in
+# R29, 12 of them with a driver that could grow), the round's detailed route still had 734
+# violations after nine iterations in the painter channel, against 19 after three. In R29 a clkbuf_16
 # drove four loads 346 um away over a 2 mm route in the painter channel (0.54 ns at the driver), and
 # the buffer that this stage put beside it took the route's guides with the loads: 0.33 pF and
 # 0.89 ns at the loads after the round.
@@ -194,7 +197,7 @@ proc classify {nets pass} {
     set master [[$driver getInst] getMaster]
     set summary [format "%s: driver %s (%s), %d loads, slew %.3f at the driver and %.3f worst, slack %.3f" \
       $name $driver_name [$master getName] $loads $driver_slew $worst_slew $slack]
-    if {$pass == 1 && ![$master isBlock] && [routed_detour $net]} {
+    if {$pass == 1 && ![$master isBlock] && [bigger_master $master] eq "" && [routed_detour $net]} {
       lappend actions $name reroute $summary
       continue
     }
@@ -423,14 +426,7 @@ proc apply_actions {actions} {
         note "  left, no place on the route, no larger driver and no buffer: $summary"
       }
       reroute {
-        set inst [$driver getInst]
-        set bigger [bigger_master [$inst getMaster]]
-        if {$bigger ne ""} {
-          $inst swapMaster $bigger
-          note "  reroute in a box over its pins, driver up to [$bigger getName]: $summary"
-        } else {
-          note "  reroute in a box over its pins: $summary"
-        }
+        note "  reroute in a box over its pins: $summary"
         lappend reroutes $name
         dict set stale $name 1
       }
