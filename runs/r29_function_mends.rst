@@ -158,9 +158,77 @@ route after their diodes went from 545 to 229, 202 and 82 violations in
 iterations 0 to 3 (2.1 minutes), then to 63 and 63 in iterations 4 and 5,
 the router's guide-tiles passes, which ran on one worker for 12.1 and 22.7
 minutes; iteration 6, its first stubborn-tiles pass, began at about 21:05.
-The run was stopped there at 21:07, to land the mends, so the routed repair did not write eco.odb, and its electrical
-repair, GDS, sign-off, own checks, 83 MHz rounds and hand-off views did not
-run. No database of the mended RTL exists.
+The run was stopped there at 21:07, to land the mends, so the routed repair
+did not write eco.odb.
+
+Fifth attempt and the first sign-off
+------------------------------------
+
+At 1f84bcc (documents only since 37352e2), in the same folder, from 21:36:
+``make signoff RECORD=1 JOBS=12``. The routed repair repeated the fourth
+attempt's figures and routes exactly (the same 12 threads). Its antenna
+route went on from 63 violations to 0 in iteration 6 (stubborn tiles, 3.0
+minutes); a second antenna check found none; the 34 clock nets that the
+route had ripped up (tap, trunk, leaf and gated-clock nets) were routed
+again from nothing (544, 52, 10 and 0 violations); eco.odb was written at 23:05 (89 minutes for the stage).
+Extracted, it read +0.012 ns of setup at ss (``command_dropped``), +0.101 ns
+of hold, 136 pins over the electrical repair's 0.485 ns selection and 2
+macro outputs over 0.0262 pF.
+
+The electrical repair (one round, 39 minutes) took 128 nets and left two:
+``_15688_``, a ``nor4_4`` at 0.503 ns into a ``buf_4`` 50 um away (0.0146 pF;
+its four-high rise is slow at any size; slack 0.266 ns, under the 0.3 ns
+that a buffer beside it needed), and ``u_sweeper.bank_row[17]``, an
+``o21ai_4`` at 0.395 ns into BANK2's ``addr1[1]``, which reads 0.526 ns there
+because the macro's Liberty measures slews between 10% and 90% and the
+cells' between 20% and 80% (a factor of 4/3); the stage took the rise as a
+slow wire, and its 127 um route had no place for a split. GDS at 23:47.
+
+The sign-off run (17 minutes) failed on ``electrical`` alone, with ``goals``
+open as listed: 11 pins over 0.5 ns at ss, 5 at tt. The four worst (0.891 ns)
+were the B inputs of four ``nor2_1`` that a ``buf_8`` of the electrical
+repair drove: it had been put beside a ``clkbuf_16`` whose route to those
+loads, 346 um away, ran 2 mm in the painter channel, and it took that route
+with the loads (0.33 pF). The others were the two nets above, a ``buf_2``
+net of 0.0605 pF at 0.506 ns, and the buffer's own output (0.843 ns). Every
+other check passed; from its report:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/ss_100C_1v60: 11 pins over; worst _57215_/B 0.8914 ns (at most 0.5)
+   PASS  slack        setup/func/ss_100C_1v60 0.009204 ns, u_painter.last[10]$_DFFE_PP_/Q to u_painter.command_dropped$_DFFE_PN0P_/D
+                      hold/func/ff_n40C_1v95 0.10091 ns
+   PASS  clocks       port_skew/func/ss_100C_1v60/core_clk 0.21069 ns; slew/func/tt_025C_1v80 129.51 ps
+   PASS  ir           drop/VPWR 0.035833 %, drop/VGND 0.038889 %
+   PASS  drc, lvs, antenna, routing, equiv, rtl, gatesim, power (84.43 mW at tt) and the rest
+   SIGNOFF FAIL bintulu_hae (not signed off): 27 passed; failed: electrical; open: goals
+
+The own checks passed: the latest core_clk sink at 3.350 ns at ss
+(DESC_HI's ``clk0``; mean 3.045 ns, earliest 2.341 ns) against 3.5 ns, with
+the bad case failing as it must; eight scan chains flushed; four-state
+start-up clean. The run was stopped in its first 83 MHz round (00:08).
+
+Electrical repair, second and third attempts
+--------------------------------------------
+
+Three changes to the electrical repair (2e92e76, d7e9881, 293c057):
+
+- a driver at its family's largest gets a buffer beside it from 0.15 ns of
+  setup slack (``DRV_BUFFER_SLACK_NS``), not 0.3 ns;
+- a net that was to be split but whose route has no place for a buffer gets
+  a larger driver or, failing that, a buffer beside the driver;
+- a net whose extracted wire is longer than a detour allows (over 0.2 fF a
+  micron on twice its pins' half-perimeter and ten gcells) and whose driver
+  is at its family's largest loses its wire and is routed again in a box
+  over its pins, unless the box reaches across a macro.
+
+The second attempt (d7e9881, from 00:02 in a copy of the build) boxed every
+such net whatever its driver: 13 nets, 12 of whose drivers could grow. Its
+round's detailed route went from 5,746 violations to 172 after iteration 16
+(the first attempt's: from 4,824 to 0 after iteration 14), and it was
+stopped at 01:05. The third (293c057, from 00:28 beside it) boxed only the
+``clkbuf_16``'s net and sized the other twelve drivers up as before; its
+detailed route went from 5,513 to 0 after iteration 13.
 
 What is open
 ------------

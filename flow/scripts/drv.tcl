@@ -32,8 +32,8 @@ source flow/scripts/drv_procs.tcl
 # half-perimeter and ten gcells, the routed repair's rule for detoured guides) loses its wire and
 # is routed again in a box over its pins; a box that reaches across a macro is not used. A driver
 # that can grow is sized up as before, which keeps its route: with every detoured net boxed (13 in
-# R29, 12 of them with a driver that could grow), the round's detailed route still had 734
-# violations after nine iterations in the painter channel, against 19 after three. In R29 a clkbuf_16
+# R29, 12 of them with a driver that could grow), the round's detailed route still had 172
+# violations after iteration 16, and with one boxed none after iteration 13. In R29 a clkbuf_16
 # drove four loads 346 um away over a 2 mm route in the painter channel (0.54 ns at the driver), and
 # the buffer that this stage put beside it took the route's guides with the loads: 0.33 pF and
 # 0.89 ns at the loads after the round.
