@@ -11,8 +11,10 @@ the same outline, pins, grid and function.
 The databases described here are those of release 1.0 (commit dcf725e). Their
 RTL predates the mends of commit 7809db3 (the tag-clear queue of the
 specification's Sweep pass and the descriptor rule of its Retry and error
-section), and no database of the mended RTL is delivered yet (record of run
-R29).
+section). The mended RTL has an 80 MHz database that ends SIGNOFF OPEN on
+the same die-area goal alone (record of run R29), but neither its 83 MHz
+database nor the hand-off views of its databases are done, so it is not
+delivered yet and its figures are not used here.
 
 Neither database is signed off. Both end SIGNOFF OPEN in run R20, the run of
 release 1.0 (the record of run R20 and the sign-off table of runs), on the

@@ -1,10 +1,11 @@
-R29: the mended tag-clear queue and RETRY rule, and their pass to the routed repair
-===================================================================================
+R29: the mended tag-clear queue and RETRY rule, and their 80 MHz database
+==========================================================================
 
 R29 is the new run from synthesis (no functional ECO) that is to carry two
-RTL mends into both databases. It reached the routed repair. It ran in a
-fresh clone of main with an empty build folder, next to the locked limits,
-at 12 threads:
+RTL mends into both databases. Its 80 MHz database ends SIGNOFF OPEN on the
+locked die-area goal alone; its 83 MHz rounds and hand-off views had not
+finished when this was written. It ran in a fresh clone of main with an
+empty build folder, next to the locked limits, at 12 threads:
 
 - from 15:52 (UTC) on 2026-12-27 at commit 7809db3 (the mends), pulled to
   a035e6c during the detailed route (documents and a bench refactor, no
@@ -15,7 +16,13 @@ at 12 threads:
   removal of detoured buffer chains and its fixes; the stages up to the
   detailed route were up to date and did not run again): ``make signoff
   RECORD=1 JOBS=12`` from the routed repair on, three times (below). The
-  last was stopped in the routed repair at the landing.
+  last was stopped in the routed repair at the landing;
+- at 1f84bcc in the same folder, the same command from the routed repair on
+  (fifth attempt, below), to a sign-off that failed on electrical alone;
+- at d7e9881 and 293c057, each in its own copy of that build folder (the
+  stages up to the routed repair up to date), the same command from the
+  electrical repair on; the first was stopped, the second (third electrical
+  repair, below) gave the 80 MHz database.
 
 The two mends
 -------------
@@ -230,23 +237,65 @@ stopped at 01:05. The third (293c057, from 00:28 beside it) boxed only the
 ``clkbuf_16``'s net and sized the other twelve drivers up as before; its
 detailed route went from 5,513 to 0 after iteration 13.
 
+Third electrical repair and sign-off at 80 MHz
+----------------------------------------------
+
+The round took 129 nets: 101 drivers one size up, 27 buffers beside a driver
+(the ``nor4_4`` and BANK2's ``addr1[1]`` net among them), two path splits,
+two macro outputs, one net boxed; 221 cells new, resized, moved or rewired
+and 635 nets rerouted. Its detailed route converged after iteration 13
+(5,513, 1,195, 930, 512, 385, 330, 317, 272, 268, 213, 123, 85, 3, 0), one
+antenna round put diodes at 15 gates (route 180, 64, 38, 14, 14, 0), and the
+clock nets that it ripped up were routed again in two passes (368, 40, 6, 0;
+then one net, 5, 2, 0). The
+check round on its extraction found no pin over 0.5 ns or over a
+capacitance limit (8 over the 0.485 ns selection), setup +0.010 ns and hold
++0.102 ns. drv.odb at 01:49 (81 minutes for the stage), GDS at 01:51.
+
+The sign-off run (01:51 to 02:10), from its report:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/ss_100C_1v60 0.010348 ns, u_painter.last[10]$_DFFE_PP_/Q to u_painter.command_dropped$_DFFE_PN0P_/D
+                      hold/func/ff_n40C_1v95 0.10201 ns, hold/func/ss_100C_1v60 0.46437 ns
+   PASS  electrical   slew/func/ss_100C_1v60: 0 pins over; worst _47006_/A2 0.4981 ns (at most 0.5)
+                      capacitance/func/ss_100C_1v60: 0 pins over; worst u_sweeper.u_bank2.u_macro/dout0[21] 27.36 fF (at most 27.56)
+   PASS  clocks       port_skew/func/ss_100C_1v60/core_clk 0.21094 ns, 0 of 525 port registers over; slew/func/tt_025C_1v80 129.51 ps
+   PASS  ir           drop/VPWR 0.035833 %, drop/VGND 0.038889 %
+   PASS  power        84.42 mW on the workload run at tt
+   PASS  lock, design, size, structure, bench, grid, antenna, crossings, placement, parasitics, equiv,
+         corners, coverage, macros, constrained, exceptions, sdc, routing, rtl, lvs, mutants, gatesim, drc
+   OPEN  goals        3 of 4 items passed (die_area_um2 3.4363e+06, at most 2.43e+06)
+   SIGNOFF OPEN bintulu_hae (not signed off): 28 passed; open: goals;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+Own checks: floorplan 18 passed and 1 open (utilization 28.28% of the
+placeable core, listed); latest core_clk sink 3.321 ns at ss (DESC_HI's
+``clk0``), mean 3.035 ns, earliest 2.336 ns, and the bad case fails as it
+must; eight scan chains flushed; four-state start-up clean. The ``scan_en``
+budget into the AXI manager's write-data flops read +0.01 ns on the flow's
+extraction of the electrical repair. runs/signoff.csv holds this run's 28
+figures.
+
 What is open
 ------------
 
-- Both databases of the mended RTL.
+- The 83 MHz database of the mended RTL, and the hand-off views of both
+  databases with their read-back and comparison (below).
 - The painter channel's congestion in this placement: the route stage's
   first global route detoured 16 of its nets with no overflow, and the cause
   (why the channel filled more than in R20) was not found. The routed repair
   now removes such chains, but the route stage still buffers along detours.
-- The route stage's global-route estimate of the core_clk insertion delay:
-  3.589 ns at the latest sink at ss (3.329 ns after the tree), against the
-  3.5 ns goal; the own check on extracted parasitics was not reached.
-- The ``scan_en`` budget into the AXI manager's write-data flops: -0.56 ns
-  after the route stage, +0.01 ns extracted on the detailed route.
+- Thin margins at 80 MHz: setup +0.010 ns, the ``scan_en`` budget +0.01 ns
+  (-0.56 ns after the route stage), slew 0.498 ns of 0.5, an SRAM read-data
+  load 27.36 fF of 27.56. The route stage's global-route estimate of the
+  insertion delay (3.589 ns at the latest sink) was 0.27 ns over the own
+  check's extracted 3.321 ns.
 - The guide-tiles iterations of the router on one worker (also in R19 and
   R20's electrical repair) cost the routed repair 23.9 minutes in its first
   route (iterations 13 and 14) and 34.8 minutes in its antenna route
-  (iterations 4 and 5, which left 63 violations of 82).
+  (iterations 4 and 5, which left 63 violations of 82), and the third
+  electrical repair 9.9, 14.1, 14.9 and 2.8 minutes.
 
 Layout picture
 --------------
@@ -256,3 +305,9 @@ Layout picture
 The detailed route of R29 (detail_route.odb, the input of every attempt of
 the routed repair): the painter channel below the south macro row and the
 band are the densest parts.
+
+.. image:: images/r29_final.png
+
+The final 80 MHz database of R29 (final.odb after the third electrical
+repair, power nets hidden): the band's wiring is densest under DESC_LO's
+east half and DESC_HI's west half, about 680 to 1,150 um from the west edge.

@@ -346,6 +346,24 @@ default.
      - 0
      - 0 router violations after iteration 15; 11 antenna nets, their route at 82 violations when stopped (the third attempt had left a met2 short through BANK1 after 64 iterations)
      - not measured
+   * - R29 first sign-off
+     - the same at 1f84bcc, run on to sign-off (record)
+     - sign-off at 80 MHz: failed on electrical alone (11 pins over 0.5 ns at ss, worst 0.891 ns behind a buffer that the electrical repair put beside a driver with a 2 mm detour); stopped in the first 83 MHz round
+     - +0.009 (sign-off)
+     - 0
+     - met (+0.101 at ff)
+     - 0
+     - DRC, LVS, antenna and routing pass
+     - not measured
+   * - R29 80 MHz
+     - the electrical repair buffers beside a driver at its largest from 0.15 ns of slack, buffers a net that it cannot split, and reroutes a detoured net whose driver cannot grow in a box over its pins (293c057; the variant that boxed every detoured net, d7e9881, was stopped at 172 violations after iteration 16)
+     - sign-off at 80 MHz: SIGNOFF OPEN on the die-area goal alone, own checks pass (latest clock sink 3.321 ns); 83 MHz rounds and hand-off views not finished when recorded
+     - +0.010 (sign-off)
+     - 0
+     - met (+0.102 at ff)
+     - 0
+     - DRC, LVS, antenna and routing pass
+     - 403,349 (cells and taps, 28.28% of the placeable core)
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 

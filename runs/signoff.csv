@@ -1,25 +1,32 @@
 name,figure,value
 bintulu_hae,bench_bin_classes_filled,72
-bintulu_hae,bench_cycles,91049
+bintulu_hae,bench_clear_pattern_clears,8184
+bintulu_hae,bench_clear_pattern_conflicts,0
+bintulu_hae,bench_clear_pattern_pass_cycles,16384
+bintulu_hae,bench_clear_random_clears,6724
+bintulu_hae,bench_clear_random_conflicts,199
+bintulu_hae,bench_clear_random_pass_cycles,16583
+bintulu_hae,bench_cycles,90985
 bintulu_hae,bench_free_interval_cycles,64.043
 bintulu_hae,bench_frees_per_pass,256
 bintulu_hae,bench_op_interval_cycles,2
+bintulu_hae,bench_pool_retry_large_grants,2
 bintulu_hae,bench_sweep_bank_conflicts,328
 bintulu_hae,bench_sweep_pass_cycles,16718
-bintulu_hae,cell_area_um2,488783
+bintulu_hae,cell_area_um2,503289
 bintulu_hae,core_area_um2,3.35715e+06
 bintulu_hae,die_area_um2,3.4363e+06
-bintulu_hae,excepted_endpoints,2236
+bintulu_hae,excepted_endpoints,2256
 bintulu_hae,exceptions,28
-bintulu_hae,hold_slack_ns,0.120426
+bintulu_hae,hold_slack_ns,0.102015
 bintulu_hae,max_delays_ns,10
 bintulu_hae,period_ns,12.5
-bintulu_hae,power_mw,84.1195
-bintulu_hae,setup_slack_ns,0.08779
+bintulu_hae,power_mw,84.4233
+bintulu_hae,setup_slack_ns,0.010348
 bintulu_hae,sweep_pass_base_cycles,16390
-bintulu_hae,synth_cells,34825
-bintulu_hae,timed_endpoints,29614
-bintulu_hae,wire_length_um,3.11368e+06
+bintulu_hae,synth_cells,35412
+bintulu_hae,timed_endpoints,30471
+bintulu_hae,wire_length_um,3.23796e+06
 bintulu_hae_eco83,bench_bin_classes_filled,72
 bintulu_hae_eco83,bench_cycles,91049
 bintulu_hae_eco83,bench_free_interval_cycles,64.043

@@ -15,7 +15,7 @@ seven of the kit's SRAM macros), closed at 80 MHz on `core_clk` and taken to
 [doc/interface.rst](doc/interface.rst), and what chip integration needs is in
 [doc/integration.rst](doc/integration.rst).
 
-![Final 80 MHz layout of release 1.0, run R20](runs/images/r20_final.png)
+![Final 80 MHz layout of the mended RTL, run R29](runs/images/r29_final.png)
 
 ## State
 
@@ -28,42 +28,44 @@ Retry and error sections and the interface description's status table give
 the mended rules, and the testbench runs `clear_rate` and `pool_retry` fail
 on the RTL before the mends and pass on main (record of run R29).
 
-**No database of the mended RTL exists yet.** Run R29, a new run from
-synthesis with main's flow, reached the routed repair. Its first attempt
-left -1.07 ns on the painter's range check, two of whose nets the route
-stage had buffered along global-route detours. With such chains removed
-(now part of the routed repair) the repair read +0.414 ns on placement
-estimates and its incremental route had no violation, and the run was
-stopped in the route after the antenna diodes, to land (record of run R29).
-The function checks of the mended RTL pass (below). The last databases delivered, those of release
-1.0 (commit dcf725e, run R20), are of the RTL before the mends; they end
-SIGNOFF OPEN on the locked die-area goal alone, with every other check of
-`signoff` passing, and their figures are in the record of run R20.
+**The 80 MHz database of the mended RTL exists and ends SIGNOFF OPEN on the
+locked die-area goal alone**, with every other check of `signoff` passing
+and the own checks passing (run R29: synthesis to the detailed route at
+7809db3, the routed repair at 37352e2, the electrical repair at 293c057,
+GDS and sign-off at 293c057). Commit 0eabaf2 changed only a comment of the
+electrical repair's script after it; the stage was not run again at that
+commit. **Its 83 MHz database and the hand-off views of both databases are
+not done**: the run's 83 MHz rounds and hand-off views had not finished
+when this was written (below). The last complete pair of databases, with
+hand-off views, is release 1.0's (commit dcf725e, run R20), of the RTL before
+the mends; it ends SIGNOFF OPEN on the same goal.
 
 ## Targets
 
 The mended RTL's function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit 7809db3 and its layout figures
-from run R29 (record of run R29: synthesis to the detailed route at 7809db3,
-the routed repair at 37352e2); release 1.0's from run R20 (commits 7c9c98e
-and b050cd5, RTL before the mends).
+lock,design,bench,coverage,mutants` at commit 7809db3 and from R29's sign-off
+run; its 80 MHz layout figures from run R29's `make signoff RECORD=1` (record
+of run R29: synthesis to the detailed route at 7809db3, the routed repair at
+37352e2, the electrical repair, GDS, the sign-off run and the own checks at
+293c057). Release 1.0's come from run R20 (commits 7c9c98e and b050cd5, RTL
+before the mends).
 
-| Target | Required | Mended RTL (7809db3), run R29 | Release 1.0 (dcf725e), R20: 80 / 83 MHz | State |
+| Target | Required | Mended RTL (7809db3), run R29: 80 MHz | Release 1.0 (dcf725e), R20: 80 / 83 MHz | State |
 |---|---|---|---|---|
-| core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | -1.18 ns extracted on the detailed route (`u_painter.command_dropped`); after the routed repair -1.07 ns without the chain removal, +0.414 ns on placement estimates with it (not extracted) | +0.088 ns / +0.101 ns after three ECO rounds | open for the mended RTL |
-| hold at ss, tt and ff | slack >= 0 | +0.103 ns extracted on the detailed route | +0.120 ns at ff / the same | open for the mended RTL |
-| routing and antennas | no violation | detailed route: 0 router violations after iteration 13, 0 antenna violations after three rounds; routed repair: stopped in the route after its antenna diodes (82 violations after iteration 3) | no overflow, router violation, antenna violation or open | open for the mended RTL |
-| ECO size, frozen table and equivalence | at most 1,000 cells; no change; equal | not reached | 128 cells; 7 of 7 unchanged and equal | open for the mended RTL |
-| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | not judged (the constraints are release 1.0's) | sdc check passes | open for the mended RTL |
-| core_clk insertion delay, macros included | at most 3.5 ns at ss | not judged: the route stage's global-route estimate reads 3.589 ns at the latest sink (a sweeper queue flop) and 3.124 ns mean register arrival at ss, over the limit; the check is on extracted parasitics and was not run | latest sink 3.358 ns / 3.358 ns (own check) | open for the mended RTL |
-| clock slew, port skew | 150 ps at tt; 500 ps with macros | not reached | 131.7 ps; 0.143 / 0.145 ns at ss | open for the mended RTL |
+| core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | +0.010 ns at 12.5 ns (`u_painter.command_dropped`, sign-off); 12.048 ns not reached | +0.088 ns / +0.101 ns after three ECO rounds | met at 80 MHz; open at 83 MHz |
+| hold at ss, tt and ff | slack >= 0 | +0.102 ns at ff | +0.120 ns at ff / the same | met at 80 MHz |
+| routing and antennas | no violation | no overflow, router violation, antenna violation or open | the same | met at 80 MHz |
+| ECO size, frozen table and equivalence | at most 1,000 cells; no change; equal | 83 MHz rounds not finished | 128 cells; 7 of 7 unchanged and equal | open for the mended RTL |
+| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | sdc check passes | sdc check passes | met at 80 MHz |
+| core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.321 ns (DESC_HI's `clk0`), mean 3.035 ns (own check) | latest sink 3.358 ns / 3.358 ns (own check) | met at 80 MHz |
+| clock slew, port skew | 150 ps at tt; 500 ps with macros | 129.5 ps; 0.211 ns at ss | 131.7 ps; 0.143 / 0.145 ns at ss | met at 80 MHz |
 | outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1 (the frozen outline) | the same | met |
 | die area at RTL freeze (locked goal) | at most 2,430,000 um2 | 3,436,304 um2 | 3,436,304 um2 | open, listed in signoff/pending |
-| starting utilization (cells and taps over the placeable core) | 46% | 23.26% planned | 22.8% planned, 27.68% / 27.69% final | open, listed in signoff/pending |
-| pin sides, macro rows and orientation; signal layers | as the plan; met1 to met4 | release 1.0's floorplan and layers; own check not run on R29 | as required (own check); met1 to met4 | open for the mended RTL |
-| DRC and LVS; slew, capacitance, fanout; static IR drop | clean; Liberty and SDC limits; at most 3% a rail | not reached | clean; no miss (worst slew 0.493 ns); 0.036% and 0.039% | open for the mended RTL |
-| equivalence, comparison with the RTL, structure, crossings, gate-level bench; scan shift, four-state | pass; every chain flushes, no unknown control output | not reached | all pass | open for the mended RTL |
-| hand-off views | built and read back; every port within 20 ps of flat timing | not reached | built and read back; within 3 ps but the two resets | open |
+| starting utilization (cells and taps over the placeable core) | 46% | 23.26% planned, 28.28% final | 22.8% planned, 27.68% / 27.69% final | open, listed in signoff/pending |
+| pin sides, macro rows and orientation; signal layers | as the plan; met1 to met4 | as required (own check); met1 to met4 | as required (own check); met1 to met4 | met at 80 MHz |
+| DRC and LVS; slew, capacitance, fanout; static IR drop | clean; Liberty and SDC limits; at most 3% a rail | clean; no miss (worst slew 0.498 ns, worst macro output 27.36 fF of 27.56); 0.036% and 0.039% | clean; no miss (worst slew 0.493 ns); 0.036% and 0.039% | met at 80 MHz |
+| equivalence, comparison with the RTL, structure, crossings, gate-level bench; scan shift, four-state | pass; every chain flushes, no unknown control output | all pass | all pass | met at 80 MHz |
+| hand-off views | built and read back; every port within 20 ps of flat timing | not finished | built and read back; within 3 ps but the two resets | open |
 | size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 35,412 cells at synthesis at CLASS_COUNT 72 (33,770 logic, 1,640 buffers, 2 ties; synthesis report of R29) | 34,825 cells (33,239 logic, 1,584 buffers) | met as an estimate |
 | allocation rate | op_interval_cycles at most 2.0 | 2.000 | 2.000 | met |
 | sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts, workload run); against the fastest controller 16,384 at 0.5 clears a beat and 16,384 (16,583 with 199 conflicts) at about 0.42 (`clear_rate`) | 16,390 in the workload run; 19,106 and 16,608 in `clear_rate` (run on that RTL in R29) | met |
@@ -77,20 +79,28 @@ cells (the plan's timing budget).
 
 ## What is open
 
-- Both databases of the mended RTL: R29 reached the routed repair (above). Until they pass, the
-  delivered databases are release 1.0's, whose RTL has the two bugs above.
+- The mended RTL's 83 MHz database (ECO rounds on a copy of R29's 80 MHz
+  database, their sign-off and own checks) and the hand-off views of both its
+  databases with their read-back and comparison with flat timing: not
+  finished when this was written. Until they are, the complete delivered pair
+  is release 1.0's, whose RTL has the two bugs above.
+- R29's 80 MHz margins are thin: setup +0.010 ns at ss on
+  `u_painter.command_dropped`, the `scan_en` budget into the AXI manager's
+  write-data flops +0.01 ns (the flow's extraction of the electrical
+  repair), the worst slew 0.498 ns of 0.5 and the worst SRAM read-data load
+  27.36 fF of 27.56.
 - The painter channel below the south macro row is congested in R29's
   placement: the route stage's first global route sent 16 nets of the
   channel (the painter's range check, write data and BANK1 read data) round
   through the band, up to 2.97 mm for ends 592 um apart, with no overflow,
-  and its repair buffered them along those detours. The routed repair now
-  removes such chains (record of run R29); why the channel filled more than
-  in R20 was not found.
-- The core_clk insertion delay: R29's route stage estimated the latest sink
-  at 3.589 ns at ss on its global route (3.329 ns after the tree), against
-  the 3.5 ns goal; the own check on extracted parasitics was not reached.
-- The `scan_en` budget into the AXI manager's write-data flops read
-  -0.56 ns after R29's route stage and +0.01 ns before its routed repair.
+  and its repair buffered them along those detours. The routed repair
+  removes such chains, and the electrical repair reroutes a detoured net in
+  a box over its pins where its driver cannot grow (record of run R29); why
+  the channel filled more than in R20 was not found.
+- The router's guide-tiles iterations ran on one worker in R29's routed
+  repair (11.4, 12.5, 12.1 and 22.7 minutes) and electrical repair (9.9,
+  14.1, 14.9 and 2.8 minutes), most of those stages' 89 and 81 minutes;
+  their worker tiles were not found.
 - The die-area goal and the utilization row (below). Release 1.0's databases
   are not signed off because of them, and the area recovery (deferred) has
   not produced a smaller database that passes: its candidate on 3.222 mm2
@@ -104,13 +114,10 @@ cells (the plan's timing budget).
   did not move it; replacing it by its non-inverting twin with an inverter
   (a routed trial after R19, not in the flow) left another pin at 0.49 ns
   (record of run R19).
-- Release 1.0: the detailed route of the electrical repair spends minutes on
-  one worker.
-  In R20, as in R19, it spent 8.6 minutes in its fifth iteration, the
-  router's guide-tiles pass, 7.2 of them before the first tenth of that pass
-  was done (R20's 83 MHz rounds routed in 5.5 to 7.4 minutes each, with no
-  such iteration). The worker's tile was not found, and a trial ruled out the
-  guide boxes round whole macros.
+- Release 1.0: the detailed route of the electrical repair spent 8.6
+  minutes in its fifth iteration, the router's guide-tiles pass, on one
+  worker (R20, as in R19); a trial ruled out the guide boxes round whole
+  macros.
 - Release 1.0: the 83 MHz rounds 1 and 2 were checked for equivalence and
   the frozen table only. The whole `signoff` run judges the final round's database.
 
@@ -311,7 +318,7 @@ needs rumur (`model/install.sh` installs it from Debian's packages).
 | `make function` | `signoff` lock, design, bench, coverage and mutants on the RTL |
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage in build/flow, each stage redone only when its inputs' content changes |
 | `make eco` | the routed repair on the way to the final database (through `make drv`): extraction of the detailed route at each corner with the kit's deck of that corner, removal of buffer chains that the route stage laid along a global-route detour (their nets boxed over their pins), electrical, setup and hold repair on those parasitics with an incremental route, then extraction of the result |
-| `make drv` | the electrical repair of the routed database, after `make eco`: one round (`DRV_ROUNDS`) on the routed repair's extracted parasitics of buffers on the detailed route of nets whose wire breaks the slew limit, buffers at macro outputs near their capacitance limit, drivers one size up or buffered, the selection made again up to three times after the edits so that the drivers of upsized cells follow, and an incremental route in the nets' old guides; then extraction of the result |
+| `make drv` | the electrical repair of the routed database, after `make eco`: one round (`DRV_ROUNDS`) on the routed repair's extracted parasitics of buffers on the detailed route of nets whose wire breaks the slew limit, buffers at macro outputs near their capacitance limit, drivers one size up or, at their family's largest, buffered beside the driver (from 0.15 ns of slack) or, on a detoured wire, routed again in a box over their pins, the selection made again up to three times after the edits so that the drivers of upsized cells follow, and an incremental route in the nets' old guides; then extraction of the result |
 | `make layer-rc` | fits each layer's wire resistance and capacitance to the kit's extraction of the detailed route at ss and ff and rewrites flow/layer_rc_slow.tcl and flow/layer_rc_fast.tcl, which the route stage reads (committed; made on demand) |
 | `make signoff` | the flow to GDS, the whole `signoff` run, tests/own_checks.sh, then the 83 MHz ECO rounds, their own sign-off and tests/own_checks.sh on the ECO database (`RECORD=1` renews runs/signoff.csv) |
 | `make eco83` | 83 MHz timing ECO rounds on a copy of the final database in build/eco83 (setup repair by sizing and pin swaps, then drivers over 0.485 ns of slew one size up), each proved equivalent and held to the frozen table |
