@@ -3,8 +3,8 @@ R29: the mended tag-clear queue and RETRY rule, and their 80 MHz database
 
 R29 is the new run from synthesis (no functional ECO) that is to carry two
 RTL mends into both databases. Its 80 MHz database ends SIGNOFF OPEN on the
-locked die-area goal alone; its 83 MHz rounds and hand-off views had not
-finished when this was written. It ran in a fresh clone of main with an
+locked die-area goal alone, and its hand-off views are built, read back and
+compared; its 83 MHz rounds had not finished when this was written. It ran in a fresh clone of main with an
 empty build folder, next to the locked limits, at 12 threads:
 
 - from 15:52 (UTC) on 2026-12-27 at commit 7809db3 (the mends), pulled to
@@ -277,11 +277,34 @@ budget into the AXI manager's write-data flops read +0.01 ns on the flow's
 extraction of the electrical repair. runs/signoff.csv holds this run's 28
 figures.
 
+Hand-off views of the 80 MHz database
+-------------------------------------
+
+``make handoff-80`` built the GDS, abstract, netlist, SPEF, SDC of both modes
+and a timing model a corner (02:12 to 02:19). The 80 MHz part of ``make
+handoff-check``, run by hand, passed all its items (568 signal pins in the
+abstract, the netlist and each model; every view read with no warning; the
+GDS's extent and macros as the abstract), and its bad case, the slow model
+cut short, failed (``STA-0164``) as it must. The 80 MHz part of ``make
+handoff-compare``, run by hand with its bad case (the slow model read at ff,
+which failed on every kind of arc as it must):
+
+.. code-block:: text
+
+   ss_100C_1v60  FAIL input setup: 219 ports, largest +3.0603 ns at core_rst_n; PASS output setup +0.0014 ns,
+                 input hold +0.0012 ns, output hold -0.0015 ns, constrained alike
+   tt_025C_1v80  FAIL input setup: largest +1.7037 ns at core_rst_n; the rest PASS (within 0.9 ps)
+   ff_n40C_1v95  FAIL input setup: largest +1.1234 ns at core_rst_n; the rest PASS (within 0.9 ps)
+
+Leaving out the two resets, the largest input-setup difference is 3.2 ps
+(``scan_in[4]`` at ss); ``presetn`` reads 1.28, 0.70 and 0.46 ns better in
+the model. That is release 1.0's listed miss of the views.
+
 What is open
 ------------
 
-- The 83 MHz database of the mended RTL, and the hand-off views of both
-  databases with their read-back and comparison (below).
+- The 83 MHz database of the mended RTL and its hand-off views.
+- The hand-off comparison fails on the two resets' setup (above).
 - The painter channel's congestion in this placement: the route stage's
   first global route detoured 16 of its nets with no overflow, and the cause
   (why the channel filled more than in R20) was not found. The routed repair

@@ -34,9 +34,11 @@ and the own checks passing (run R29: synthesis to the detailed route at
 7809db3, the routed repair at 37352e2, the electrical repair at 293c057,
 GDS and sign-off at 293c057). Commit 0eabaf2 changed only a comment of the
 electrical repair's script after it; the stage was not run again at that
-commit. **Its 83 MHz database and the hand-off views of both databases are
-not done**: the run's 83 MHz rounds and hand-off views had not finished
-when this was written (below). The last complete pair of databases, with
+commit. Its hand-off views were built (`make handoff-80`) and read back,
+and their timing models match flat timing within 3.2 ps at every port but
+the two resets, as release 1.0's do (below). **Its 83 MHz database is not
+done**: the run's 83 MHz rounds had not finished when this was written, so
+neither that database nor its views exist. The last complete pair of databases, with
 hand-off views, is release 1.0's (commit dcf725e, run R20), of the RTL before
 the mends; it ends SIGNOFF OPEN on the same goal.
 
@@ -65,7 +67,7 @@ before the mends).
 | pin sides, macro rows and orientation; signal layers | as the plan; met1 to met4 | as required (own check); met1 to met4 | as required (own check); met1 to met4 | met at 80 MHz |
 | DRC and LVS; slew, capacitance, fanout; static IR drop | clean; Liberty and SDC limits; at most 3% a rail | clean; no miss (worst slew 0.498 ns, worst macro output 27.36 fF of 27.56); 0.036% and 0.039% | clean; no miss (worst slew 0.493 ns); 0.036% and 0.039% | met at 80 MHz |
 | equivalence, comparison with the RTL, structure, crossings, gate-level bench; scan shift, four-state | pass; every chain flushes, no unknown control output | all pass | all pass | met at 80 MHz |
-| hand-off views | built and read back; every port within 20 ps of flat timing | not finished | built and read back; within 3 ps but the two resets | open |
+| hand-off views | built and read back; every port within 20 ps of flat timing | 80 MHz: built and read back; within 3.2 ps but the two resets (`core_rst_n` 3.06 ns, `presetn` 1.28 ns better in the model at ss); 83 MHz: not built | built and read back; within 3 ps but the two resets | open |
 | size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 35,412 cells at synthesis at CLASS_COUNT 72 (33,770 logic, 1,640 buffers, 2 ties; synthesis report of R29) | 34,825 cells (33,239 logic, 1,584 buffers) | met as an estimate |
 | allocation rate | op_interval_cycles at most 2.0 | 2.000 | 2.000 | met |
 | sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts, workload run); against the fastest controller 16,384 at 0.5 clears a beat and 16,384 (16,583 with 199 conflicts) at about 0.42 (`clear_rate`) | 16,390 in the workload run; 19,106 and 16,608 in `clear_rate` (run on that RTL in R29) | met |
@@ -80,10 +82,11 @@ cells (the plan's timing budget).
 ## What is open
 
 - The mended RTL's 83 MHz database (ECO rounds on a copy of R29's 80 MHz
-  database, their sign-off and own checks) and the hand-off views of both its
-  databases with their read-back and comparison with flat timing: not
+  database, their sign-off and own checks) and its hand-off views: not
   finished when this was written. Until they are, the complete delivered pair
   is release 1.0's, whose RTL has the two bugs above.
+- The hand-off comparison of R29's 80 MHz views fails on the setup of the
+  two reset inputs, as release 1.0's does (below).
 - R29's 80 MHz margins are thin: setup +0.010 ns at ss on
   `u_painter.command_dropped`, the `scan_en` budget into the AXI manager's
   write-data flops +0.01 ns (the flow's extraction of the electrical
@@ -137,6 +140,15 @@ no Liberty arc can carry that, so the integration notes give the margin that
 the top adds (Bintulu-HAE integration, timing models against flat timing).
 That check therefore fails on the resets, a listed miss of the views; its
 bad case (the slow model at ff) fails on every kind of arc, as it must.
+
+R29's 80 MHz views were built by `make handoff-80` and read back by the
+80 MHz part of `make handoff-check` and its bad case (the cut slow model,
+which fails as it must), and compared by the 80 MHz part of `make
+handoff-compare` with its bad case, each run by hand since the 83 MHz views
+do not exist yet: every output arc within 1.5 ps of flat timing and every
+other input arc within 3.2 ps at every corner, and the resets' setup again
+better in the model (`core_rst_n` 3.06, 1.70 and 1.12 ns, `presetn` 1.28,
+0.70 and 0.46 ns at ss, tt and ff).
 
 The utilization miss has two causes. The two macro rows need a core about
 2.1 mm wide (the north row alone is 2,049 um of macros), and the band between
