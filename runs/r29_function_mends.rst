@@ -4,7 +4,7 @@ R29: the mended tag-clear queue and RETRY rule, and their 80 MHz database
 R29 is the new run from synthesis (no functional ECO) that is to carry two
 RTL mends into both databases. Its 80 MHz database ends SIGNOFF OPEN on the
 locked die-area goal alone, and its hand-off views are built, read back and
-compared; its 83 MHz rounds had not finished when this was written. It ran in a fresh clone of main with an
+compared; its first 83 MHz round was stopped in its detailed route (below). It ran in a fresh clone of main with an
 empty build folder, next to the locked limits, at 12 threads:
 
 - from 15:52 (UTC) on 2026-12-27 at commit 7809db3 (the mends), pulled to
@@ -299,6 +299,19 @@ which failed on every kind of arc as it must):
 Leaving out the two resets, the largest input-setup difference is 3.2 ps
 (``scan_in[4]`` at ss); ``presetn`` reads 1.28, 0.70 and 0.46 ns better in
 the model. That is release 1.0's listed miss of the views.
+
+83 MHz rounds
+-------------
+
+The first round (from 02:15, on a copy of the final database at 12.048 ns)
+read -0.442 ns on 18 endpoints extracted (TNS -4.470 ns; ``command_dropped``,
+the bin table's ``info_count`` and DESC_LO's ``addr0``), reached +0.010 ns
+on its estimates after seven sizing and pin-swap calls, sized 7 drivers up
+for slew, and rerouted its nets (251 in their first guides, 7 boxed). Its
+detailed route had 341 violations after iteration 4 (3,575, 1,655, 1,240,
+542, 341), the last figure in its log, when this was written at 02:50; the
+run was then stopped with the session. No 83 MHz database, sign-off or
+views exist.
 
 What is open
 ------------

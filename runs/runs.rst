@@ -357,7 +357,7 @@ default.
      - not measured
    * - R29 80 MHz
      - the electrical repair buffers beside a driver at its largest from 0.15 ns of slack, buffers a net that it cannot split, and reroutes a detoured net whose driver cannot grow in a box over its pins (293c057; the variant that boxed every detoured net, d7e9881, was stopped at 172 violations after iteration 16)
-     - sign-off at 80 MHz: SIGNOFF OPEN on the die-area goal alone, own checks pass (latest clock sink 3.321 ns); 83 MHz rounds and hand-off views not finished when recorded
+     - sign-off at 80 MHz: SIGNOFF OPEN on the die-area goal alone, own checks pass (latest clock sink 3.321 ns), 80 MHz views built, read back and compared (the resets miss); first 83 MHz round stopped in its route
      - +0.010 (sign-off)
      - 0
      - met (+0.102 at ff)

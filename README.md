@@ -37,8 +37,9 @@ electrical repair's script after it; the stage was not run again at that
 commit. Its hand-off views were built (`make handoff-80`) and read back,
 and their timing models match flat timing within 3.2 ps at every port but
 the two resets, as release 1.0's do (below). **Its 83 MHz database is not
-done**: the run's 83 MHz rounds had not finished when this was written, so
-neither that database nor its views exist. The last complete pair of databases, with
+done**: the run's first 83 MHz round (-0.442 ns extracted before it, +0.010 ns
+on its estimates after it) was stopped in its detailed route, so neither that
+database nor its views exist (record of run R29). The last complete pair of databases, with
 hand-off views, is release 1.0's (commit dcf725e, run R20), of the RTL before
 the mends; it ends SIGNOFF OPEN on the same goal.
 
@@ -54,10 +55,10 @@ before the mends).
 
 | Target | Required | Mended RTL (7809db3), run R29: 80 MHz | Release 1.0 (dcf725e), R20: 80 / 83 MHz | State |
 |---|---|---|---|---|
-| core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | +0.010 ns at 12.5 ns (`u_painter.command_dropped`, sign-off); 12.048 ns not reached | +0.088 ns / +0.101 ns after three ECO rounds | met at 80 MHz; open at 83 MHz |
+| core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | +0.010 ns at 12.5 ns (`u_painter.command_dropped`, sign-off); at 12.048 ns -0.442 ns extracted before the first ECO round, which was stopped | +0.088 ns / +0.101 ns after three ECO rounds | met at 80 MHz; open at 83 MHz |
 | hold at ss, tt and ff | slack >= 0 | +0.102 ns at ff | +0.120 ns at ff / the same | met at 80 MHz |
 | routing and antennas | no violation | no overflow, router violation, antenna violation or open | the same | met at 80 MHz |
-| ECO size, frozen table and equivalence | at most 1,000 cells; no change; equal | 83 MHz rounds not finished | 128 cells; 7 of 7 unchanged and equal | open for the mended RTL |
+| ECO size, frozen table and equivalence | at most 1,000 cells; no change; equal | first 83 MHz round stopped in its route | 128 cells; 7 of 7 unchanged and equal | open for the mended RTL |
 | uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | sdc check passes | sdc check passes | met at 80 MHz |
 | core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.321 ns (DESC_HI's `clk0`), mean 3.035 ns (own check) | latest sink 3.358 ns / 3.358 ns (own check) | met at 80 MHz |
 | clock slew, port skew | 150 ps at tt; 500 ps with macros | 129.5 ps; 0.211 ns at ss | 131.7 ps; 0.143 / 0.145 ns at ss | met at 80 MHz |
@@ -82,8 +83,9 @@ cells (the plan's timing budget).
 ## What is open
 
 - The mended RTL's 83 MHz database (ECO rounds on a copy of R29's 80 MHz
-  database, their sign-off and own checks) and its hand-off views: not
-  finished when this was written. Until they are, the complete delivered pair
+  database, their sign-off and own checks) and its hand-off views: the
+  first round was stopped in its detailed route. Next: `make signoff-eco83`,
+  `make handoff-83`, then `make handoff-check` and `make handoff-compare`. Until they are, the complete delivered pair
   is release 1.0's, whose RTL has the two bugs above.
 - The hand-off comparison of R29's 80 MHz views fails on the setup of the
   two reset inputs, as release 1.0's does (below).
