@@ -309,7 +309,7 @@ the bin table's ``info_count`` and DESC_LO's ``addr0``), reached +0.010 ns
 on its estimates after seven sizing and pin-swap calls, sized 7 drivers up
 for slew, and rerouted its nets (251 in their first guides, 7 boxed). Its
 detailed route had 341 violations after iteration 4 (3,575, 1,655, 1,240,
-542, 341), the last figure in its log, when this was written at 02:50; the
+542, 341), the last figure in its log, when this was written at 02:46; the
 run was then stopped with the session. No 83 MHz database, sign-off or
 views exist.
 
