@@ -624,8 +624,9 @@ address or resource.
      - A free's response timing never changes. When a free meets the ring as
        it fills, the status (OK or RETRY) depends on the cycle of the release,
        and the order is free. A release takes one descriptor and one entry, so
-       it does not change the descriptor condition. A
-       free of a chunk whose earlier free is being released is dropped as a
+       it does not change the descriptor condition. The skip of a void entry
+       takes no descriptor and can lift it, and the order is free. A free of a
+       chunk whose earlier free is being released is dropped as a
        double free if the painter reaches it before the release clears the
        bits, and accepted otherwise. The order is free, and the second case
        breaks the CPU obligations below.

@@ -521,9 +521,8 @@ AW and W channels each queue four clears (the pin register and three holding
 registers), and a handover is taken while its clears fit without counting that
 cycle's handshakes. AW takes one clear a cycle, so with a controller that takes
 AW and W every cycle the clears slow the stream only where some run of k
-consecutive beats needs more than k + 2 clears; up to one clear a beat on
-average they cost no cycle. Otherwise clears slow the stream only when the
-controller holds back AW, W or B.
+consecutive beats needs more than k + 2 clears. Otherwise clears slow the
+stream only when the controller holds back AW, W or B.
 
 Painter writes against sweeper reads
 """"""""""""""""""""""""""""""""""""
