@@ -22,10 +22,19 @@ ECO83_ENV := FLOW_BUILD=$(ECO83_BUILD) FLOW_SDC=$(FLOW_SDC) CORE_CLK_PERIOD_NS=$
 # -0.032.
 ECO83_ROUND_ENV := ECO_ROUNDS=$(ECO83_ROUNDS) ECO_CELL_BUDGET=1000 ECO_CELL_RESERVE=50 ECO_SETUP_MARGIN=0.15 \
                    ECO_ROUTE_ITERATIONS=$(ECO83_ROUTE_ITERATIONS)
-ECO83_INPUTS := $(FLOW_BUILD)/final.odb $(FLOW_SDC) $(VIEWS) flow/settings.tcl flow/scripts/load.tcl \
-                flow/scripts/extract.tcl flow/scripts/eco_procs.tcl flow/scripts/drv_procs.tcl eco/round.tcl
+# The rounds run again when the content of their inputs or settings changes, not their dates (the
+# flow's content stamp; the stamp lies outside the rounds' folder, which each run empties).
+$(FLOW_BUILD)/eco83.setting: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO83_ENV) $(ECO83_ROUND_ENV) threads $(ECO83_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO83_BUILD)/final.odb: $(ECO83_INPUTS)
+ECO83_INPUTS := $(FLOW_BUILD)/final.odb $(FLOW_SDC) $(VIEWS) flow/settings.tcl flow/scripts/load.tcl \
+                flow/scripts/extract.tcl flow/scripts/eco_procs.tcl flow/scripts/drv_procs.tcl eco/round.tcl \
+                $(FLOW_BUILD)/eco83.setting
+$(eval $(call content_stamp,eco83,$(ECO83_INPUTS)))
+
+$(ECO83_BUILD)/final.odb: $(FLOW_BUILD)/eco83.inputs
 	rm -rf $(ECO83_BUILD)
 	mkdir -p $(ECO83_BUILD)/reports $(ECO83_BUILD)/logs
 	cp -a $(FLOW_BUILD)/views $(ECO83_BUILD)/views
