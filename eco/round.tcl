@@ -153,22 +153,10 @@ set passes 5
 # global route to one of a net's two pins, on a net that the first round had rerouted) and left a
 # partial edit that read -0.384 ns on 23 endpoints; sizing alone met each round's estimate in R17
 # and R18.
-# A call counts as progress when it lowers the endpoints' total shortfall below the margin. The worst
-# slack and the total negative slack do not serve: once every endpoint is positive the total is 0, and
-# the worst can be an endpoint that sizing cannot move (in R29's first round the scan_en budget paths
-# held it at +0.010 ns), which stopped the calls with the painter's endpoint still 0.06 ns short.
-proc margin_shortfall {margin} {
-  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
-  set sum 0.0
-  foreach path $paths {
-    set sum [expr {$sum + $margin - [get_property $path slack]}]
-  }
-  return [list [llength $paths] $sum]
-}
-
 foreach {moves cells_per_repair} {sizeup,swap 2} {
   for {set call 1} {$call <= 40} {incr call} {
-    lassign [margin_shortfall $setup_margin] failing shortfall
+    set failing [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
+      -endpoint_path_count 1]]
     if {$failing == 0} {
       break
     }
@@ -188,12 +176,9 @@ foreach {moves cells_per_repair} {sizeup,swap 2} {
       note $report_file "$moves, call $call: repair_timing stopped: $error"
       break
     }
-    lassign [margin_shortfall $setup_margin] failing_after shortfall_after
-    note $report_file [format \
-      "%s, call %d: %d of %d failing endpoints, worst %.3f to %.3f ns, total %.3f to %.3f ns, shortfall below the margin %.3f to %.3f ns on %d endpoints" \
-      $moves $call $endpoints $failing $worst [sta::worst_slack -max] $total [sta::total_negative_slack -max] \
-      $shortfall $shortfall_after $failing_after]
-    if {$shortfall_after > $shortfall - 0.001} {
+    note $report_file [format "%s, call %d: %d of %d failing endpoints, worst %.3f to %.3f ns, total %.3f to %.3f ns" \
+      $moves $call $endpoints $failing $worst [sta::worst_slack -max] $total [sta::total_negative_slack -max]]
+    if {[sta::worst_slack -max] < $worst + 0.001 && [sta::total_negative_slack -max] < $total + 0.001} {
       break
     }
   }
