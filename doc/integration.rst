@@ -8,20 +8,16 @@ specification. Two databases are delivered: the 80 MHz one, which ships with
 the first stepping, and the 83 MHz one reached from it by timing ECO. Both have
 the same outline, pins, grid and function.
 
-The databases described here are those of release 1.0 (commit dcf725e). Their
-RTL predates the mends of commit 7809db3 (the tag-clear queue of the
-specification's Sweep pass and the descriptor rule of its Retry and error
-section). The mended RTL has an 80 MHz database that ends SIGNOFF OPEN on
-the same die-area goal alone (record of run R29), but neither its 83 MHz
-database nor the hand-off views of its databases are done, so it is not
-delivered yet and its figures are not used here.
+The databases described here are those of run R29, of the RTL at commit
+7809db3 (the tag-clear queue of the specification's Sweep pass and the
+descriptor rule of its Retry and error section). They replace release 1.0's
+(commit dcf725e, run R20), whose RTL has the two bugs that 7809db3 mends.
 
-Neither database is signed off. Both end SIGNOFF OPEN in run R20, the run of
-release 1.0 (the record of run R20 and the sign-off table of runs), on the
-die-area goal alone: setup, hold, slew, capacitance, routing, DRC, LVS, clocks
-and IR drop are met on both. Figures marked R20 come from that run, the 83 MHz
-ones from its ECO rounds and their sign-off. R20 gave R19's databases bit for
-bit.
+Neither database is signed off. Both end SIGNOFF OPEN in run R29 (the record
+of run R29 and the sign-off table of runs) on the die-area goal alone: setup,
+hold, slew, capacitance, routing, DRC, LVS, clocks and IR drop are met on
+both. Figures marked R29 come from that run's 80 MHz sign-off, the 83 MHz ones
+from its ECO round and that database's sign-off.
 
 Parameters
 ----------
@@ -114,26 +110,27 @@ also the reference of the port budgets below.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R20, 80 MHz)
+   * - Figure (R29, 80 MHz)
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``, mean register arrival
-     - 2.898 ns
-     - 1.642 ns
-     - 1.100 ns
+     - 2.891 ns
+     - 1.636 ns
+     - 1.095 ns
    * - ``core_clk``, latest sink
-     - 3.358 ns
+     - 3.321 ns
      -
      -
    * - ``pclk``, mean register arrival
-     - 1.158 ns
-     - 0.634 ns
-     - 0.415 ns
+     - 1.263 ns
+     - 0.693 ns
+     - 0.457 ns
 
-In R20 the latest sink, macros' clock pins included, is under the 3.5 ns limit
-(mean of all 5,879 sinks 3.042 ns, SRAM clock pins up to 3.266 ns). The
-83 MHz rounds resize and move 128 cells and leave the tree as it is. The
+In R29 the latest sink, DESC_HI's ``clk0``, is under the 3.5 ns limit (mean
+of all 6,046 sinks 3.035 ns). The 83 MHz round resizes, adds and moves 216
+cells and leaves the tree's cells as they are; the router rerouted 15 clock
+nets around its changes, and the latest sink there reads 3.310 ns. The
 delivered timing models hold the insertion delay in their arcs.
 
 Ports and budgets
@@ -174,8 +171,9 @@ inside the block.
      -
 
 The budgets hold only while every port register is clocked within 0.5 ns of
-the mean arrival at the slow corner. In R20 the spread was 0.143 ns at the slow
-corner, with no port register over. The
+the mean arrival at the slow corner. In R29 the spread was 0.211 ns at the slow
+corner (``u_quarantine.u_qring.read_data[25]``), with none of the 525 port
+registers over. The
 delivered timing models give the setup, hold and clock-to-output of each port
 as measured on the database they come from.
 
@@ -194,17 +192,17 @@ straps from the chip's feed points at their ends belongs to the chip's share.
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (R20, typical corner, workload at 80 MHz)
+   * - Figure (R29, typical corner, workload at 80 MHz)
      - Value
    * - power
-     - 84.1 mW, with 5 mW assumed for each of the seven macros
+     - 84.4 mW, with 5 mW assumed for each of the seven macros
    * - current on each rail
-     - 46.7 mA (84.1 mW at 1.8 V)
+     - 46.9 mA (84.4 mW at 1.8 V)
    * - static drop
      - 0.036% on VPWR (0.645 mV), 0.039% on VGND (0.70 mV)
 
-At 83 MHz the switching part of the power grows with the frequency, so the
-current is a few percent higher.
+At 83 MHz the same workload draws 86.3 mW (47.9 mA on each rail), with drops
+of 0.036% on VPWR and 0.039% on VGND (R29's 83 MHz sign-off).
 
 Resets
 ------
@@ -273,8 +271,8 @@ Scan and test modes
 In the ``func`` mode, ``scan_en`` and ``scan_mode`` must be held at 0. In the
 ``shift`` mode both are 1 and both clocks run at 25 MHz. No chain crosses
 between the two clocks, and the resets must stay steady through a shift. The
-chains hold all 5,920 flops: six of 837 flops, one of 835 on ``core_clk`` and
-one of 63 on ``pclk`` (R17 stitching report), so a full load takes 837 shift
+chains hold all 6,087 flops: six of 861 flops, one of 858 on ``core_clk`` and
+one of 63 on ``pclk`` (R29 stitching report), so a full load takes 861 shift
 cycles. The ECO does not touch the chains.
 
 Estimated figures
@@ -371,7 +369,8 @@ ff and 1.8 V, and the nearest ones (ss_n40C_1v76, ff_n40C_1v76) already move
 
 The flow's scaling stands, and the build does not change. It is the more
 conservative one where the macros bind: clock to output and setup at ss (the
-worst path of both databases ends at DESC_LO ``addr0``), and clock to output
+worst core_clk path of R29's 83 MHz database and of both of release 1.0's ends
+at DESC_LO ``addr0``), and clock to output
 and hold at ff. For hold at ss and setup at ff the related constants are
 stricter by 0.060 and 0.027 ns, but they are another macro's constants. On
 R20's 80 MHz database, timed in OpenROAD with the sign-off run's parasitics
@@ -388,9 +387,8 @@ Timing models against flat timing
 its timing model in a wrapper on the same constraints (those the model was
 written with, as the flat netlist resolves them, with the ports timed against
 the clock at its port), and compares every signal port's worst setup and hold
-slack within 20 ps. On the views built from R20, each port's slacks read
-from the comparison's tables (R17's to R19's views gave the same largest
-differences to within 1 ps):
+slack within 20 ps. On the views built from R29, each port's slacks read
+from the comparison's tables:
 
 .. list-table::
    :header-rows: 1
@@ -401,21 +399,21 @@ differences to within 1 ps):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - outputs, setup and hold
-     - within 2 ps of flat timing
-     - within 1 ps
-     - within 1 ps
+     - within 1.5 ps of flat timing
+     - within 0.8 ps
+     - within 0.9 ps
    * - inputs, hold
-     - within 3 ps
-     - within 1 ps
-     - within 1 ps
+     - within 2.6 ps
+     - within 1.0 ps
+     - within 0.5 ps
    * - inputs other than the resets, setup
-     - within 3 ps
-     - within 3 ps
-     - within 2 ps
+     - within 3.4 ps
+     - within 2.5 ps
+     - within 1.8 ps
    * - ``core_rst_n`` and ``presetn``, setup
-     - 2.97 and 1.07 ns better than flat timing
-     - 1.66 and 0.57 ns better
-     - 1.10 and 0.37 ns better
+     - 3.06 and 1.28 ns better than flat timing
+     - 1.70 and 0.70 ns better
+     - 1.12 and 0.46 ns better
 
 Two corrections are built into the models. ``write_timing_model`` sets the
 SDC's on-chip-variation derates aside, and a derate in the top's session
@@ -437,9 +435,10 @@ inside the block subtracted, which the latency-free bound then credits again.
 The flat netlist's worst end is also the raw reset at the scan-bypass
 multiplexer, which has no check in the model. The top must therefore add the
 synchroniser's clock latency to the model's reset arc when it budgets the
-resets latency-free (``core_rst_n`` 2.56, 1.45 and 0.97 ns at ss, tt and ff,
-``presetn`` 0.69, 0.39 and 0.27 ns, measured on R13, whose tree R17 to R20 repeat), and the recovery time (0.38, 0.18 and
-0.11 ns) when the bypass input must meet the same bound. When the top times
+resets latency-free (``core_rst_n`` 2.96, 1.68 and 1.12 ns at ss, tt and ff,
+``presetn`` 1.16, 0.66 and 0.44 ns, measured on R29's 83 MHz database, whose
+tree is the 80 MHz one's), and the recovery time (up to 0.41, 0.20 and
+0.12 ns) when the bypass input must meet the same bound. When the top times
 the resets as a clocked recovery check, the arc is right as it is.
 
 Deliverables
@@ -471,7 +470,7 @@ reads every view back and fails when one is missing or unreadable.
      - the constraints of each mode as read, at that database's ``core_clk``
        period (12.5 ns or 12.048 ns in ``func``, 40 ns in ``shift``)
 
-The views of release 1.0 were built by ``make handoff`` from R20's databases
-after ``make signoff``, in the same folder, and read back by
+R29's views were built by ``make handoff-80`` and ``make handoff-83`` from
+its databases after their sign-off runs, and read back by
 ``make handoff-check``: the abstract, netlist, Liberty models, SDC and SPEF
 in OpenROAD with no warning, and the GDS in KLayout.

@@ -1,11 +1,12 @@
-R29: the mended tag-clear queue and RETRY rule, and their 80 MHz database
-==========================================================================
+R29: the mended tag-clear queue and RETRY rule, and their databases
+===================================================================
 
-R29 is the new run from synthesis (no functional ECO) that is to carry two
-RTL mends into both databases. Its 80 MHz database ends SIGNOFF OPEN on the
-locked die-area goal alone, and its hand-off views are built, read back and
-compared; its first 83 MHz round was stopped in its detailed route (below). It ran in a fresh clone of main with an
-empty build folder, next to the locked limits, at 12 threads:
+R29 is the new run from synthesis (no functional ECO) that carries two RTL
+mends into both databases. Its 80 MHz database and its 83 MHz database, one
+ECO round on a copy of it, each end SIGNOFF OPEN on the locked die-area goal
+alone, and the hand-off views of both are built, read back and compared
+(below). It ran in a fresh clone of main with an empty build folder, next to
+the locked limits, at 12 threads:
 
 - from 15:52 (UTC) on 2026-12-27 at commit 7809db3 (the mends), pulled to
   a035e6c during the detailed route (documents and a bench refactor, no
@@ -22,7 +23,17 @@ empty build folder, next to the locked limits, at 12 threads:
 - at d7e9881 and 293c057, each in its own copy of that build folder (the
   stages up to the routed repair up to date), the same command from the
   electrical repair on; the first was stopped, the second (third electrical
-  repair, below) gave the 80 MHz database.
+  repair, below) gave the 80 MHz database;
+- on 2026-12-28, in a fresh clone of f25c55a (the rounds' content stamp) and
+  a copy of that build folder: ``make drv`` (in a second copy; the stage ran
+  again because 0eabaf2 had changed a comment of its script, and gave
+  drv.odb bit for bit, so final.odb stood), then ``make signoff-eco83 JOBS=12``
+  (from 03:44) and, after its first sign-off run, ``make signoff-eco83
+  RECORD=1 JOBS=12``, then ``make handoff-83``, ``make handoff-check`` and
+  ``make handoff-compare``. The make commands were given ``-o
+  build/flow/final.odb``, so that the copied build's drv stamp, written
+  before that comment changed, did not start the electrical repair again; the
+  stamp of the second copy was then copied in.
 
 The two mends
 -------------
@@ -303,25 +314,109 @@ the model. That is release 1.0's listed miss of the views.
 83 MHz rounds
 -------------
 
-The first round (from 02:15, on a copy of the final database at 12.048 ns)
-read -0.442 ns on 18 endpoints extracted (TNS -4.470 ns; ``command_dropped``,
-the bin table's ``info_count`` and DESC_LO's ``addr0``), reached +0.010 ns
-on its estimates after seven sizing and pin-swap calls, sized 7 drivers up
-for slew, and rerouted its nets (251 in their first guides, 7 boxed). Its
-detailed route had 341 violations after iteration 4 (3,575, 1,655, 1,240,
-542, 341), the last figure in its log, when this was written at 02:46; the
-run was then stopped with the session. No 83 MHz database, sign-off or
-views exist.
+A first start of the rounds (from 02:15 on 2026-12-28) was stopped with the
+session in its first round's detailed route; the start below repeated it to
+the same figures and went on.
+
+Round 1 (03:45 to 05:50, on a copy of the final database at 12.048 ns) read
+-0.442 ns on 18 endpoints extracted (TNS -4.470 ns; ``command_dropped``, the
+bin table's ``info_count`` and DESC_LO's ``addr0``). Seven sizing and
+pin-swap calls took the estimate to +0.010 ns, 7 drivers were sized up for
+slew, and 142 cells new, resized, moved or rewired put 336 nets to the
+router (251 given back their first guides, 7 detoured nets boxed). Its
+detailed route took 116 minutes: 3,575, 1,655, 1,240, 542, 341, 201, 84 and
+56 violations after iterations 0 to 7, 2 from iteration 13 to 42 (met1
+shorts), and none after iteration 43. An antenna round put 9 diodes at 7
+nets (route 344, 79, 65, 13, 13, 0), and 15 clock nets that the route had
+ripped up were routed again (400, 15, 4, 0). Equivalence and the frozen
+table passed. Extracted, setup read +0.010 ns (the ``scan_en`` budget paths;
+core_clk worst DESC_LO ``addr0[3]`` +0.01 ns, ``command_dropped`` +0.05 ns),
+hold +0.102 ns, so the rounds stopped there: 216 cells changed of the 1,000
+allowed (132 resized, 9 added, 75 moved; 207 by ``signoff``'s count).
+
+The first sign-off run of that database (05:53 to 06:14) failed on its record
+alone, since runs/signoff.csv held release 1.0's 83 MHz figures. The run with
+``--record`` (06:15 to 06:41), from its report:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/ss_100C_1v60 0.014686 ns, u_free_list.u_bin_table.g_row[8].row_nonempty$_DFFE_PN0P_/Q
+                      to u_free_list.u_desc_lo.u_macro/addr0[3]
+                      hold/func/ff_n40C_1v95 0.10237 ns, hold/func/ss_100C_1v60 0.46455 ns
+   PASS  electrical   slew/func/ss_100C_1v60: 0 pins over; worst place16901/A 0.486 ns (at most 0.5)
+                      capacitance/func/ss_100C_1v60: 0 pins over; worst u_sweeper.u_bank2.u_macro/dout0[21] 27.36 fF (at most 27.56)
+   PASS  clocks       port_skew/func/ss_100C_1v60/core_clk 0.21048 ns, 0 of 525 port registers over; slew/func/tt_025C_1v80 129.51 ps
+   PASS  frozen       ports, logic, pins, pin_order, outline, met5, via4: 0 changes
+   PASS  ir           drop/VPWR 0.036278 %, drop/VGND 0.039444 %
+   PASS  power        86.27 mW on the workload run at 12.048 ns, tt
+   PASS  lock, design, size, structure, bench, grid, antenna, crossings, parasitics, corners, placement,
+         equiv, macros, coverage, constrained, exceptions, sdc, routing, rtl, lvs, mutants, gatesim, drc
+   OPEN  goals        5 of 6 items passed (die_area_um2 3.4363e+06, at most 2.43e+06; eco_changed_cells 207 of 1000)
+   SIGNOFF OPEN bintulu_hae_eco83 (not signed off): 29 passed; open: goals;
+     not applicable: rebuilt, levels, faults, record
+
+Own checks on the 83 MHz database: floorplan 18 passed and 1 open
+(utilization, listed); latest core_clk sink 3.310 ns at ss (DESC_HI's
+``clk0``), mean 3.035 ns, earliest 2.335 ns, and the bad case fails as it
+must; eight scan chains flushed; four-state start-up clean. runs/signoff.csv
+holds this run's 29 figures for ``bintulu_hae_eco83``.
+
+The rounds' sizing loop stops when a call moves neither the worst slack nor
+the total negative slack. In round 1 the ``scan_en`` budget paths, which
+sizing does not move, held the worst slack at +0.010 ns once every core_clk
+endpoint was positive, so the loop stopped after seven calls with
+``command_dropped`` at +0.09 ns on the estimate, short of the 0.15 ns
+margin. A test on the total shortfall below the margin instead (4d6a4ff)
+took ten calls and every core_clk endpoint to +0.15 ns on the estimate (a
+trial in a third copy of the build, from 05:32), but its round read
+-0.015 ns extracted (DESC_LO ``addr0[3]``; 222 cells, route converged after
+iteration 11), worse than the round above, and the trial was stopped at the
+start of its second round. The test was reverted (299d851), so that main
+rebuilds the database above.
+
+Hand-off views of the 83 MHz database and both read back
+--------------------------------------------------------
+
+``make handoff-83`` built the 83 MHz views (06:42 to 06:52). ``make
+handoff-check`` then read back both databases' views (66 items passed: 568
+signal pins in each abstract, netlist and model, every view read with no
+warning, the GDS's extent and macros as the abstract), and its bad case, the
+80 MHz slow model cut short, failed (``STA-0164``) as it must. ``make
+handoff-compare`` (exit status 2, on the resets alone), from its log and
+tables:
+
+.. code-block:: text
+
+   80 MHz  ss  FAIL input setup: largest +3.0603 ns at core_rst_n; output setup +1.4 ps, input hold +1.2 ps, output hold -1.5 ps
+   83 MHz  ss  FAIL input setup: largest +3.0604 ns at core_rst_n; output setup +1.4 ps, input hold +2.6 ps, output hold -1.5 ps
+   80 MHz  tt  FAIL input setup: largest +1.7037 ns at core_rst_n; the rest within 0.9 ps
+   83 MHz  tt  FAIL input setup: largest +1.7037 ns at core_rst_n; the rest within 1.0 ps
+   80 MHz  ff  FAIL input setup: largest +1.1234 ns at core_rst_n; the rest within 0.9 ps
+   83 MHz  ff  FAIL input setup: largest +1.1235 ns at core_rst_n; the rest within 0.9 ps
+   bad case (80 MHz at ff on the slow model): FAIL on input and output setup and hold, as it must
+
+Leaving out the two resets, the largest input-setup difference is 3.4 ps at
+83 MHz and 3.2 ps at 80 MHz (``scan_in[4]`` at ss); ``presetn`` reads 1.28,
+0.70 and 0.46 ns better in the model on both. The synchronisers' clock
+latency on the 83 MHz database, which the integration notes give for the
+top's reset budget: ``core_rst_n`` 2.96, 1.68 and 1.12 ns, ``presetn`` 1.16,
+0.66 and 0.44 ns at ss, tt and ff (a probe session on the sign-off run's
+parasitics).
 
 What is open
 ------------
 
-- The 83 MHz database of the mended RTL and its hand-off views.
-- The hand-off comparison fails on the two resets' setup (above).
+- The hand-off comparison fails on the two resets' setup at both databases
+  (above).
+- The 83 MHz round's sizing loop stops on a test that the ``scan_en``
+  budget paths hold (above); the shortfall test's one trial gained nothing
+  extracted.
 - The painter channel's congestion in this placement: the route stage's
   first global route detoured 16 of its nets with no overflow, and the cause
   (why the channel filled more than in R20) was not found. The routed repair
   now removes such chains, but the route stage still buffers along detours.
+- Thin margins at 83 MHz: setup +0.015 ns (DESC_LO ``addr0[3]``), the
+  ``scan_en`` budget +0.01 ns.
 - Thin margins at 80 MHz: setup +0.010 ns, the ``scan_en`` budget +0.01 ns
   (-0.56 ns after the route stage), slew 0.498 ns of 0.5, an SRAM read-data
   load 27.36 fF of 27.56. The route stage's global-route estimate of the
@@ -347,3 +442,8 @@ band are the densest parts.
 The final 80 MHz database of R29 (final.odb after the third electrical
 repair, power nets hidden): the band's wiring is densest under DESC_LO's
 east half and DESC_HI's west half, about 680 to 1,150 um from the west edge.
+
+.. image:: images/r29_final_83mhz.png
+
+The final 83 MHz database of R29 (final.odb after its ECO round, power nets
+hidden); the round's 142 changed cells do not show at this scale.

@@ -357,13 +357,22 @@ default.
      - not measured
    * - R29 80 MHz
      - the electrical repair buffers beside a driver at its largest from 0.15 ns of slack, buffers a net that it cannot split, and reroutes a detoured net whose driver cannot grow in a box over its pins (293c057; the variant that boxed every detoured net, d7e9881, was stopped at 172 violations after iteration 16)
-     - sign-off at 80 MHz: SIGNOFF OPEN on the die-area goal alone, own checks pass (latest clock sink 3.321 ns), 80 MHz views built, read back and compared (the resets miss); first 83 MHz round stopped in its route
+     - sign-off at 80 MHz: SIGNOFF OPEN on the die-area goal alone, own checks pass (latest clock sink 3.321 ns), 80 MHz views built, read back and compared (the resets miss)
      - +0.010 (sign-off)
      - 0
      - met (+0.102 at ff)
      - 0
      - DRC, LVS, antenna and routing pass
      - 403,349 (cells and taps, 28.28% of the placeable core)
+   * - R29 round 1
+     - 83 MHz round on R29's 80 MHz database (f25c55a, after make drv at main gave drv.odb bit for bit): sizing and pin swaps, 7 drivers sized for slew; 142 cells touched, 336 nets rerouted; setup met after it, so the rounds stopped
+     - routed (0 violations after iteration 43), extracted; equivalence and frozen table pass; whole sign-off run: SIGNOFF OPEN on the die-area goal alone; own checks pass (latest clock sink 3.310 ns)
+     - -0.442 before, +0.015 after (sign-off; DESC_LO ``addr0[3]``)
+     - -4.470 before, 0 after
+     - met (+0.102 at ff)
+     - 0
+     - DRC, LVS, antenna and routing pass
+     - 216 cells changed (207 by ``signoff``'s count)
 
 Bench runs on the RTL are recorded in `b01_first_bench`_.
 

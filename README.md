@@ -28,47 +28,50 @@ Retry and error sections and the interface description's status table give
 the mended rules, and the testbench runs `clear_rate` and `pool_retry` fail
 on the RTL before the mends and pass on main (record of run R29).
 
-**The 80 MHz database of the mended RTL exists and ends SIGNOFF OPEN on the
+**Both databases of the mended RTL exist, and each ends SIGNOFF OPEN on the
 locked die-area goal alone**, with every other check of `signoff` passing
-and the own checks passing (run R29: synthesis to the detailed route at
-7809db3, the routed repair at 37352e2, the electrical repair at 293c057,
-GDS and sign-off at 293c057). Commit 0eabaf2 changed only a comment of the
-electrical repair's script after it; the stage was not run again at that
-commit. Its hand-off views were built (`make handoff-80`) and read back,
-and their timing models match flat timing within 3.2 ps at every port but
-the two resets, as release 1.0's do (below). **Its 83 MHz database is not
-done**: the run's first 83 MHz round (-0.442 ns extracted before it, +0.010 ns
-on its estimates after it) was stopped in its detailed route, so neither that
-database nor its views exist (record of run R29). The last complete pair of databases, with
-hand-off views, is release 1.0's (commit dcf725e, run R20), of the RTL before
-the mends; it ends SIGNOFF OPEN on the same goal.
+and the own checks passing (run R29). The 80 MHz database: synthesis to the
+detailed route at 7809db3, the routed repair at 37352e2, the electrical
+repair, GDS and sign-off at 293c057; the electrical repair ran again at
+f25c55a (after 0eabaf2 had changed a comment of its script) and gave its
+database bit for bit. The 83 MHz database: one ECO round on a copy of it at
+f25c55a (setup met after it, 216 cells changed), then its sign-off. The
+hand-off views of both were built and read back, and their timing models
+match flat timing within 3.4 ps at every port but the two resets, as
+release 1.0's do (below). Every stage's inputs at 299d851 have the content
+that those runs read, so in a copy of R29's build folder `make signoff` at
+main runs no stage again but the GDS stream-out (whose rule goes by dates),
+the sign-off runs and the own checks; from an empty folder it runs every
+stage (not done at main). Release 1.0 (commit dcf725e, run R20), whose RTL
+has the two bugs, is superseded.
 
 ## Targets
 
 The mended RTL's function figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at commit 7809db3 and from R29's sign-off
-run; its 80 MHz layout figures from run R29's `make signoff RECORD=1` (record
+runs; its 80 MHz layout figures from run R29's `make signoff RECORD=1` (record
 of run R29: synthesis to the detailed route at 7809db3, the routed repair at
 37352e2, the electrical repair, GDS, the sign-off run and the own checks at
-293c057). Release 1.0's come from run R20 (commits 7c9c98e and b050cd5, RTL
-before the mends).
+293c057), and its 83 MHz figures from R29's `make signoff-eco83 RECORD=1` and
+`make handoff-83` at f25c55a. Release 1.0's come from run R20 (commits
+7c9c98e and b050cd5, RTL before the mends).
 
-| Target | Required | Mended RTL (7809db3), run R29: 80 MHz | Release 1.0 (dcf725e), R20: 80 / 83 MHz | State |
+| Target | Required | Mended RTL (7809db3), run R29: 80 / 83 MHz | Release 1.0 (dcf725e), R20: 80 / 83 MHz | State |
 |---|---|---|---|---|
-| core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | +0.010 ns at 12.5 ns (`u_painter.command_dropped`, sign-off); at 12.048 ns -0.442 ns extracted before the first ECO round, which was stopped | +0.088 ns / +0.101 ns after three ECO rounds | met at 80 MHz; open at 83 MHz |
-| hold at ss, tt and ff | slack >= 0 | +0.102 ns at ff | +0.120 ns at ff / the same | met at 80 MHz |
-| routing and antennas | no violation | no overflow, router violation, antenna violation or open | the same | met at 80 MHz |
-| ECO size, frozen table and equivalence | at most 1,000 cells; no change; equal | first 83 MHz round stopped in its route | 128 cells; 7 of 7 unchanged and equal | open for the mended RTL |
-| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | sdc check passes | sdc check passes | met at 80 MHz |
-| core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.321 ns (DESC_HI's `clk0`), mean 3.035 ns (own check) | latest sink 3.358 ns / 3.358 ns (own check) | met at 80 MHz |
-| clock slew, port skew | 150 ps at tt; 500 ps with macros | 129.5 ps; 0.211 ns at ss | 131.7 ps; 0.143 / 0.145 ns at ss | met at 80 MHz |
+| core_clk setup at ss_100C_1v60 with OCV | slack >= 0 at 12.5 ns and at 12.048 ns | +0.010 ns at 12.5 ns (`u_painter.command_dropped`) / +0.015 ns at 12.048 ns after one ECO round (DESC_LO `addr0[3]`; -0.442 ns before it), sign-off | +0.088 ns / +0.101 ns after three ECO rounds | met |
+| hold at ss, tt and ff | slack >= 0 | +0.102 ns at ff / the same | +0.120 ns at ff / the same | met |
+| routing and antennas | no violation | no overflow, router violation, antenna violation or open, on both | the same | met |
+| ECO size, frozen table and equivalence | at most 1,000 cells; no change; equal | 216 cells (207 by `signoff`'s count); 7 of 7 unchanged and equal | 128 cells; 7 of 7 unchanged and equal | met |
+| uncertainty, derates, port budgets in the SDC | 0.4 / 0.6 / 0.05 ns; 4.8, 6.0, 9 ns | sdc check passes on both | sdc check passes | met |
+| core_clk insertion delay, macros included | at most 3.5 ns at ss | latest sink 3.321 ns / 3.310 ns (DESC_HI's `clk0`), mean 3.035 ns (own check) | latest sink 3.358 ns / 3.358 ns (own check) | met |
+| clock slew, port skew | 150 ps at tt; 500 ps with macros | 129.5 ps on both; 0.211 / 0.210 ns at ss | 131.7 ps; 0.143 / 0.145 ns at ss | met |
 | outline | rectangle at 1.6:1 | 2,344.8 x 1,465.5 um, 1.600:1 (the frozen outline) | the same | met |
 | die area at RTL freeze (locked goal) | at most 2,430,000 um2 | 3,436,304 um2 | 3,436,304 um2 | open, listed in signoff/pending |
-| starting utilization (cells and taps over the placeable core) | 46% | 23.26% planned, 28.28% final | 22.8% planned, 27.68% / 27.69% final | open, listed in signoff/pending |
-| pin sides, macro rows and orientation; signal layers | as the plan; met1 to met4 | as required (own check); met1 to met4 | as required (own check); met1 to met4 | met at 80 MHz |
-| DRC and LVS; slew, capacitance, fanout; static IR drop | clean; Liberty and SDC limits; at most 3% a rail | clean; no miss (worst slew 0.498 ns, worst macro output 27.36 fF of 27.56); 0.036% and 0.039% | clean; no miss (worst slew 0.493 ns); 0.036% and 0.039% | met at 80 MHz |
-| equivalence, comparison with the RTL, structure, crossings, gate-level bench; scan shift, four-state | pass; every chain flushes, no unknown control output | all pass | all pass | met at 80 MHz |
-| hand-off views | built and read back; every port within 20 ps of flat timing | 80 MHz: built and read back; within 3.2 ps but the two resets (`core_rst_n` 3.06 ns, `presetn` 1.28 ns better in the model at ss); 83 MHz: not built | built and read back; within 3 ps but the two resets | open |
+| starting utilization (cells and taps over the placeable core) | 46% | 23.26% planned, 28.28% / 28.30% final | 22.8% planned, 27.68% / 27.69% final | open, listed in signoff/pending |
+| pin sides, macro rows and orientation; signal layers | as the plan; met1 to met4 | as required (own check, both); met1 to met4 | as required (own check); met1 to met4 | met |
+| DRC and LVS; slew, capacitance, fanout; static IR drop | clean; Liberty and SDC limits; at most 3% a rail | clean; no miss (worst slew 0.498 / 0.486 ns, worst macro output 27.36 fF of 27.56 on both); 0.036% and 0.039% on both | clean; no miss (worst slew 0.493 ns); 0.036% and 0.039% | met |
+| equivalence, comparison with the RTL, structure, crossings, gate-level bench; scan shift, four-state | pass; every chain flushes, no unknown control output | all pass on both | all pass | met |
+| hand-off views | built and read back; every port within 20 ps of flat timing | built and read back; within 3.2 / 3.4 ps but the two resets (`core_rst_n` 3.06 ns, `presetn` 1.28 ns better in the model at ss, on both) | built and read back; within 3 ps but the two resets | open (the resets) |
 | size | about 35,000 cells, CLASS_COUNT 56, 60 or 72 | 35,412 cells at synthesis at CLASS_COUNT 72 (33,770 logic, 1,640 buffers, 2 ties; synthesis report of R29) | 34,825 cells (33,239 logic, 1,584 buffers) | met as an estimate |
 | allocation rate | op_interval_cycles at most 2.0 | 2.000 | 2.000 | met |
 | sweep pass less bank conflicts | at most 16,400 cycles | 16,390 (16,718 with 328 conflicts, workload run); against the fastest controller 16,384 at 0.5 clears a beat and 16,384 (16,583 with 199 conflicts) at about 0.42 (`clear_rate`) | 16,390 in the workload run; 19,106 and 16,608 in `clear_rate` (run on that RTL in R29) | met |
@@ -82,18 +85,24 @@ cells (the plan's timing budget).
 
 ## What is open
 
-- The mended RTL's 83 MHz database (ECO rounds on a copy of R29's 80 MHz
-  database, their sign-off and own checks) and its hand-off views: the
-  first round was stopped in its detailed route. Next: `make signoff-eco83`,
-  `make handoff-83`, then `make handoff-check` and `make handoff-compare`. Until they are, the complete delivered pair
-  is release 1.0's, whose RTL has the two bugs above.
-- The hand-off comparison of R29's 80 MHz views fails on the setup of the
-  two reset inputs, as release 1.0's does (below).
-- R29's 80 MHz margins are thin: setup +0.010 ns at ss on
+- The hand-off comparison of R29's views fails on the setup of the two reset
+  inputs at both databases, as release 1.0's does (below).
+- R29's margins are thin: at 80 MHz setup +0.010 ns at ss on
   `u_painter.command_dropped`, the `scan_en` budget into the AXI manager's
   write-data flops +0.01 ns (the flow's extraction of the electrical
   repair), the worst slew 0.498 ns of 0.5 and the worst SRAM read-data load
-  27.36 fF of 27.56.
+  27.36 fF of 27.56; at 83 MHz setup +0.015 ns at ss on DESC_LO `addr0[3]`
+  and +0.01 ns on the `scan_en` budget (the round's extraction).
+- The 83 MHz rounds' sizing loop stops when a call moves neither the worst
+  slack nor the total negative slack, and the `scan_en` budget paths, which
+  sizing does not move, held the worst slack at +0.010 ns: R29's round
+  stopped with `command_dropped` at +0.09 ns on its estimate, short of its
+  0.15 ns margin. A test on the total shortfall below the margin (commit
+  4d6a4ff, reverted in 299d851 so that main rebuilds R29's database) took
+  every core_clk endpoint to the margin on the estimate in one trial, which
+  then read -0.015 ns extracted on DESC_LO `addr0[3]` after its round
+  (record of run R29); in both rounds that endpoint lost about 0.15 ns or
+  more between the estimate and the extraction.
 - The painter channel below the south macro row is congested in R29's
   placement: the route stage's first global route sent 16 nets of the
   channel (the painter's range check, write data and BANK1 read data) round
@@ -105,7 +114,8 @@ cells (the plan's timing budget).
 - The router's guide-tiles iterations ran on one worker in R29's routed
   repair (11.4, 12.5, 12.1 and 22.7 minutes) and electrical repair (9.9,
   14.1, 14.9 and 2.8 minutes), most of those stages' 89 and 81 minutes;
-  their worker tiles were not found.
+  their worker tiles were not found. The 83 MHz round's route held 2 met1
+  shorts from iteration 13 to 42 and took 116 minutes.
 - The die-area goal and the utilization row (below). Release 1.0's databases
   are not signed off because of them, and the area recovery (deferred) has
   not produced a smaller database that passes: its candidate on 3.222 mm2
@@ -143,14 +153,15 @@ the top adds (Bintulu-HAE integration, timing models against flat timing).
 That check therefore fails on the resets, a listed miss of the views; its
 bad case (the slow model at ff) fails on every kind of arc, as it must.
 
-R29's 80 MHz views were built by `make handoff-80` and read back by the
-80 MHz part of `make handoff-check` and its bad case (the cut slow model,
-which fails as it must), and compared by the 80 MHz part of `make
-handoff-compare` with its bad case, each run by hand since the 83 MHz views
-do not exist yet: every output arc within 1.5 ps of flat timing and every
-other input arc within 3.2 ps at every corner, and the resets' setup again
-better in the model (`core_rst_n` 3.06, 1.70 and 1.12 ns, `presetn` 1.28,
-0.70 and 0.46 ns at ss, tt and ff).
+R29's views were built by `make handoff-80` (80 MHz, at 293c057) and `make
+handoff-83` (83 MHz, at f25c55a), read back by `make handoff-check` with its
+bad case (the cut slow model, which fails as it must), and compared by `make
+handoff-compare` with its bad case, both at f25c55a: every output arc within
+1.5 ps of flat timing and every other input arc within 3.4 ps at every corner
+of both databases, and the resets' setup again better in the model
+(`core_rst_n` 3.06, 1.70 and 1.12 ns, `presetn` 1.28, 0.70 and 0.46 ns at ss,
+tt and ff, on both). `make handoff-compare` therefore exits with an error, on
+the resets alone.
 
 The utilization miss has two causes. The two macro rows need a core about
 2.1 mm wide (the north row alone is 2,049 um of macros), and the band between
