@@ -116,8 +116,10 @@ cells (the plan's timing budget).
   14.1, 14.9 and 2.8 minutes), most of those stages' 89 and 81 minutes;
   their worker tiles were not found. The 83 MHz round's route held 2 met1
   shorts from iteration 13 to 42 and took 116 minutes.
-- The die-area goal and the utilization row (below). Release 1.0's databases
-  are not signed off because of them, and the area recovery (deferred) has
+- The die-area goal and the utilization row (below). R29's databases, like
+  release 1.0's, are not signed off because of them (the utilization row of
+  signoff/pending, a locked file, still gives release 1.0's 27.68% and
+  27.69%; R29's are 28.28% and 28.30%), and the area recovery (deferred) has
   not produced a smaller database that passes: its candidate on 3.222 mm2
   routed in detail with no violation (run R28), and the rest of that pass is
   open (section below).
