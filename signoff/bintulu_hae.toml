@@ -146,6 +146,14 @@ names = [
 ]
 reason = "These response bits carry address bits 19 to 28 and 30 to 31, which are zero for every address in the heap at HEAP_BASE 32'h2004_0000, and every other response has them at zero"
 
+# MORE BENCHES
+# A core reset in each cycle of a double free's handling, with the main bench's memory and APB
+# models. signoff runs it in its coverage and mutant checks, not in its bench check or at a release.
+[[extra_bench]]
+top = "hae_reset_event_tb"
+files = ["tb/hae_axi_memory.sv", "tb/hae_apb_master.sv", "tests/reset_event_tb.sv"]
+plusargs = ["+test=reset_event"]
+
 # POWER
 [power]
 workload = "test=workload"

@@ -167,6 +167,14 @@ names = [
 ]
 reason = "These response bits carry address bits 19 to 28 and 30 to 31, which are zero for every address in the heap at HEAP_BASE 32'h2004_0000, and every other response has them at zero"
 
+# MORE BENCHES
+# As in bintulu_hae.toml: a core reset in each cycle of a double free's handling, run by signoff's
+# coverage and mutant checks.
+[[extra_bench]]
+top = "hae_reset_event_tb"
+files = ["tb/hae_axi_memory.sv", "tb/hae_apb_master.sv", "tests/reset_event_tb.sv"]
+plusargs = ["+test=reset_event"]
+
 # POWER
 # The bench runs core_clk at design.json's 12.5 ns unless told otherwise.
 [power]

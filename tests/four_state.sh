@@ -29,7 +29,8 @@ done
 echo "INFO $(iverilog -V 2>&1 | head -n 1)"
 
 for file in "$bench" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/models/*.v \
-            tests/cases/four_state_no_ready_reset.rtl.sed tests/cases/four_state_no_ready_reset.netlist.sed; do
+            tests/cases/four_state_no_ready_reset.rtl.sed tests/cases/four_state_no_ready_reset.netlist.sed \
+            tests/cases/four_state_no_event_reset.rtl.sed tests/cases/four_state_no_event_reset.netlist.sed; do
   [ -f "$file" ] || fail "missing file: $file"
 done
 
@@ -66,20 +67,23 @@ else
     || fail "build/flow/synth.inputs does not list every RTL file"
 fi
 
+# A variant other than good is the design with tests/cases/four_state_VARIANT.rtl.sed (or .netlist.sed)
+# applied to hae_quarantine.sv (or the netlist); a script that changes nothing is an error.
 design_sources() {
   local variant=$1
-  if [ "$design" = rtl ] && [ "$variant" = no_ready_reset ]; then
-    sed -f tests/cases/four_state_no_ready_reset.rtl.sed rtl/hae_quarantine.sv > "$build/hae_quarantine.sv" || return 1
-    cmp -s rtl/hae_quarantine.sv "$build/hae_quarantine.sv" && return 1
-    echo "${rtl_files/rtl\/hae_quarantine.sv/$build/hae_quarantine.sv}"
-  elif [ "$design" = rtl ]; then
+  if [ "$variant" = good ] && [ "$design" = rtl ]; then
     echo "$rtl_files"
-  elif [ "$variant" = no_ready_reset ]; then
-    sed -f tests/cases/four_state_no_ready_reset.netlist.sed "$netlist" > "$build/synth_no_ready_reset.v" || return 1
-    cmp -s "$netlist" "$build/synth_no_ready_reset.v" && return 1
-    echo "$build/synth_no_ready_reset.v"
-  else
+  elif [ "$variant" = good ]; then
     echo "$netlist"
+  elif [ "$design" = rtl ]; then
+    mkdir -p "$build/$variant"
+    sed -f "tests/cases/four_state_$variant.rtl.sed" rtl/hae_quarantine.sv > "$build/$variant/hae_quarantine.sv" || return 1
+    cmp -s rtl/hae_quarantine.sv "$build/$variant/hae_quarantine.sv" && return 1
+    echo "${rtl_files/rtl\/hae_quarantine.sv/$build/$variant/hae_quarantine.sv}"
+  else
+    sed -f "tests/cases/four_state_$variant.netlist.sed" "$netlist" > "$build/synth_$variant.v" || return 1
+    cmp -s "$netlist" "$build/synth_$variant.v" && return 1
+    echo "$build/synth_$variant.v"
   fi
 }
 
@@ -148,6 +152,9 @@ expect_failure undriven_psel apb_pready
 
 simulate no_ready_reset no_ready_reset
 expect_failure no_ready_reset alloc_req_ready
+
+simulate no_event_reset no_event_reset
+expect_failure no_event_reset apb_prdata
 
 if [ $failed -eq 0 ]; then
   echo "VERDICT PASS four_state bad cases ($design)"

@@ -9,16 +9,18 @@ module four_state_tb;
   localparam logic [31:0] ID_VALUE    = 32'h4841_4501;
   localparam int          IDLE_CYCLES = 300;
 
-  localparam logic [11:0] REG_ID          = 12'h000;
-  localparam logic [11:0] REG_STATUS      = 12'h010;
-  localparam logic [11:0] REG_PASS_CLEARS = 12'h02C;
-  localparam logic [11:0] REG_RING_COUNT  = 12'h01C;
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_STATUS       = 12'h010;
+  localparam logic [11:0] REG_EVENTS       = 12'h014;
+  localparam logic [11:0] REG_DOUBLE_FREES = 12'h024;
+  localparam logic [11:0] REG_PASS_CLEARS  = 12'h02C;
+  localparam logic [11:0] REG_RING_COUNT   = 12'h01C;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic core_rst_n = 1'bx;
+  logic presetn = 1'bx;
 
   // ALLOCATION PORT
   logic        alloc_req_valid = 1'b0;
@@ -102,14 +104,23 @@ module four_state_tb;
     if (presetn) apb_armed <= 1'b1;
   end
 
-  // Both resets are held for exactly their minimum length, measured from time 0.
+  // Both resets fall from unknown at 1 ps, so that every flop with an asynchronous reset takes it
+  // before the first clock edge, as at power-up. Held low from time 0, they would reach the flops
+  // only through the reset synchronisers at that edge, and a flop clocked there with its reset input
+  // still unknown runs its clocked branch in Icarus, which hides a flop whose reset is missing but
+  // whose clocked branch assigns a constant. They are released after exactly their minimum length,
+  // measured from time 0.
   initial begin
-    #(4 * CORE_PERIOD);
+    #(0.001);
+    core_rst_n = 1'b0;
+    #(4 * CORE_PERIOD - 0.001);
     core_rst_n = 1'b1;
   end
 
   initial begin
-    #(4 * PCLK_PERIOD);
+    #(0.001);
+    presetn = 1'b0;
+    #(4 * PCLK_PERIOD - 0.001);
     presetn = 1'b1;
   end
 
@@ -306,6 +317,8 @@ module four_state_tb;
     repeat (8) @(negedge core_clk);
     check_read("ID", REG_ID, 32'hffff_ffff, ID_VALUE);
     check_read("STATUS early", REG_STATUS, 32'h0000_0001, 32'd0);
+    check_read("EVENTS", REG_EVENTS, 32'h0000_000f, 32'd0);
+    check_read("DOUBLE_FREES", REG_DOUBLE_FREES, 32'h0000_ffff, 32'd0);
 
     ready_cycle = -1;
     while (ready_cycle < 0 && core_cycles < init_limit) begin
