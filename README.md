@@ -315,6 +315,28 @@ and wider for the band's routing (the plan's floorplan section gives the
 figures). A later RTL change needs a reason from a report, a review finding or
 a failing test, written in its commit.
 
+## Second bench
+
+The testbench in tb/ is locked. tests/reset_event_tb.sv is a second bench of
+`bintulu_hae`, named as an extra bench in both sign-off configurations, so
+that `signoff`'s coverage and mutant checks run it on the RTL next to the
+main bench's runs (in `make ci` and `make function`); its bench check and a
+release run take the main bench alone. The bench uses the main bench's memory
+and APB models. It frees one chunk twice, then asserts a core reset in each
+cycle from the second free's acceptance to the end of the first register read
+that saw the free counted (34 offsets at 12.5 ns), and checks after each reset
+that `EVENTS` and `DOUBLE_FREES` read 0, their reset value (the interface
+description, register map). The `DOUBLE_FREE` event is a one-cycle pulse into
+the sticky `EVENTS` register, so a pulse register that a reset does not clear
+sets `EVENTS.DOUBLE_FREE` at the first edge after the release. The main
+bench's nine runs pass with that reset removed, since none of its resets falls
+in that cycle. `signoff run --only coverage,mutants` at commit e5a6bc6: with
+tests/cases/no_double_free_event_reset.patch applied (that reset removed),
+the second bench fails at offset 24, both checks report an error on that run
+and the verdict is SIGNOFF FAIL; without it both pass with the main bench's
+figures (99.4% lines, 98.4% branches, 30 of 30 and 20 of 20 mutants). The same missing reset shows from the power-up state
+in the four-state check below (bad case `no_event_reset`).
+
 ## Own checks
 
 `signoff` does not trace scan chains, simulate in four-state logic or hold the
@@ -325,7 +347,7 @@ databases (tests/own_checks.sh):
 | Script | What it checks |
 |---|---|
 | tests/scan_shift.sh | flushes all eight chains of the final netlist in Icarus and traces each against the stitching report |
-| tests/four_state.sh | four-state RTL simulation in Icarus: no control output unknown from reset on, through start-up and a first request |
+| tests/four_state.sh | four-state RTL simulation in Icarus from an unknown power-up state, with both resets falling at 1 ps: no control output unknown from reset on, through start-up and a first request, and `EVENTS` and `DOUBLE_FREES` read 0 during initialisation |
 | tests/check_clock_latency.tcl | every core_clk sink, SRAM clock pins included, at most 3.5 ns at ss_100C_1v60 on the extracted parasitics |
 | tests/check_floorplan.tcl | outline, utilization, keep-outs, pin sides, macro rows and orientation, scan chains, routing layers |
 
@@ -392,6 +414,6 @@ so for `make eco` and `make drv`.
 | flow/ | ORFS synthesis settings and the Tcl stages after it; outline candidates in flow/outline |
 | eco/ | the 83 MHz timing ECO rounds on a copy of the routed 80 MHz database |
 | signoff/ | sign-off configurations, locked limits, open items |
-| tests/ | the project's own checks and their bad cases |
+| tests/ | the project's own checks and their bad cases, and the second bench |
 | doc/ | specification, interface, design review, integration notes, model checking |
 | runs/ | run table and records |
