@@ -333,8 +333,8 @@ bench's nine runs pass with that reset removed, since none of its resets falls
 in that cycle. `signoff run --only coverage,mutants` at commit e5a6bc6: with
 tests/cases/no_double_free_event_reset.patch applied (that reset removed),
 the second bench fails at offset 24, both checks report an error on that run
-and the verdict is SIGNOFF FAIL; without it both pass with the main bench's
-figures (99.4% lines, 98.4% branches, 30 of 30 and 20 of 20 mutants). The same missing reset shows from the power-up state
+and the verdict is SIGNOFF FAIL; without it (`make ci` at 4f378b6, which
+changes only this file) both pass with the main bench's figures (99.4% lines, 98.4% branches, 30 of 30 and 20 of 20 mutants). The same missing reset shows from the power-up state
 in the four-state check below (bad case `no_event_reset`, which reads
 `EVENTS` unknown). That check, changed at e5a6bc6, passes there with all its
 bad cases failing as they must, on the RTL and, in a copy of the script held
