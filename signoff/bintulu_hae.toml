@@ -152,7 +152,7 @@ reason = "These response bits carry address bits 19 to 28 and 30 to 31, which ar
 [[extra_bench]]
 top = "hae_reset_event_tb"
 files = ["tb/hae_axi_memory.sv", "tb/hae_apb_master.sv", "tests/reset_event_tb.sv"]
-plusargs = ["+test=reset_event"]
+plusargs = ["+test=reset_double_free", "+test=reset_ring_full", "+test=reset_axi_error"]
 
 # POWER
 [power]
