@@ -374,9 +374,11 @@ default.
      - DRC, LVS, antenna and routing pass
      - 216 cells changed (207 by ``signoff``'s count)
 
-Bench runs on the RTL are recorded in `b01_first_bench`_.
+Bench runs on the RTL are recorded in `b01_first_bench`_ and
+`b02_event_pulse_resets`_.
 
 .. _b01_first_bench: b01_first_bench.rst
+.. _b02_event_pulse_resets: b02_event_pulse_resets.rst
 
 Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r02_fast_adders.rst <r02_fast_adders.rst>`_,
@@ -407,4 +409,5 @@ Records: `r01_first_synthesis.rst <r01_first_synthesis.rst>`_,
 `r27_qring_face_obstructions.rst <r27_qring_face_obstructions.rst>`_,
 `r28_candidate_pass.rst <r28_candidate_pass.rst>`_,
 `r29_function_mends.rst <r29_function_mends.rst>`_,
-`b01_first_bench.rst <b01_first_bench.rst>`_.
+`b01_first_bench.rst <b01_first_bench.rst>`_,
+`b02_event_pulse_resets.rst <b02_event_pulse_resets.rst>`_.

@@ -317,30 +317,30 @@ a failing test, written in its commit.
 
 ## Second bench
 
-The testbench in tb/ is locked. tests/reset_event_tb.sv is a second bench of
-`bintulu_hae`, named as an extra bench in both sign-off configurations, so
-that `signoff`'s coverage and mutant checks run it on the RTL next to the main
-bench's runs (in `make ci` and `make function`); its bench check and a release
-run take the main bench alone. The bench uses the main bench's memory and APB
-models. It frees one chunk twice, then asserts a core reset in each cycle from
-the second free's acceptance to the end of the first register read that saw
-the free counted (34 offsets at 12.5 ns), and checks after each reset that
-`EVENTS` and `DOUBLE_FREES` read 0, their reset value (the interface
-description, register map). The `DOUBLE_FREE` event is a one-cycle pulse into
-the sticky `EVENTS` register, so a pulse register that a reset does not clear
-sets `EVENTS.DOUBLE_FREE` at the first edge after the release. The main
-bench's nine runs pass with that reset removed, since none of its resets falls
-in that cycle. `signoff run --only coverage,mutants` at commit e5a6bc6: with
-tests/cases/no_double_free_event_reset.patch applied (that reset removed), the
-second bench fails at offset 24, both checks report an error on that run and
-the verdict is SIGNOFF FAIL; without it (`make ci` at 4f378b6, which changes
-only this file) both pass with the main bench's figures (99.4% lines, 98.4%
-branches, 30 of 30 and 20 of 20 mutants). The same missing reset shows from
-the power-up state in the four-state check below (bad case `no_event_reset`,
-which reads `EVENTS` unknown). That check, changed at e5a6bc6, passes there
-with all its bad cases failing as they must, on the RTL and, in a copy of the
-script held to its netlist path, on the synthesised netlist; R29's own checks
-ran it as it was before.
+The testbench in tb/ is locked, so tests/reset_event_tb.sv is a second bench
+of `bintulu_hae`. Both sign-off configurations name it as an extra bench, so
+`signoff`'s coverage and mutant checks run it on the RTL next to the main
+bench (in `make ci` and `make function`). Its bench and gate-level checks and
+a release run take the main bench alone. The second bench drives the ports
+only and uses the main bench's memory and APB models.
+
+Each event reaches the sticky `EVENTS` register as a one-cycle pulse from a
+register of its own, and a core reset that meets the pulse must clear that
+register too. Each run raises its event once without a reset, to find the
+cycles from the trigger edge to the end of the first `EVENTS` read that shows
+it, and then again with a core reset asserted in each of those cycles. After
+each reset, `EVENTS` and `DOUBLE_FREES` must read 0, their reset value (the
+interface description, register map).
+
+| Run | Trigger (edge 0) | Event pulses | Window (run B02) |
+|---|---|---|---|
+| reset_double_free | acceptance of a second free of one chunk | `DOUBLE_FREE` | 33 cycles |
+| reset_ring_full | acceptance of a free with the quarantine ring full and every descriptor held | `RING_FULL_RETRY`, `POOL_EMPTY_RETRY` | 17 cycles |
+| reset_axi_error | handshake of the fourth read beat of the initialisation pass, answered with SLVERR | `AXI_ERROR` | 17 cycles |
+
+Each patch tests/cases/no_*_event_reset.patch removes one of the four pulse
+registers' reset and must make its run fail. The record of run B02 gives the
+results.
 
 ## Own checks
 
